@@ -43,9 +43,8 @@ set bus  [at_mean_arrival hclk]
 # ===========================================================================
 # clk_cf interfaces
 # ===========================================================================
-set core_inputs  [get_ports {rst_cf_n bm_in_* iq_* res_ready scan_en scan_mode scan_in[0]
-                             scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-                             scan_in[7]}]
+set core_inputs  [get_ports {bm_in_* iq_* res_ready scan_en scan_mode scan_in[0] scan_in[1]
+                             scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {bm_out_* res_valid res_data* scan_out[0] scan_out[1] scan_out[2]
                              scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core -max 10.0 $core_inputs
@@ -55,8 +54,10 @@ set_output_delay {*}$core -min 0.0  $core_outputs
 
 # Core reset
 # The scan mode bypass takes rst_cf_n straight to the reset pins of both
-# domains, and it is held inactive while the chains shift. It keeps the
-# bound of functional mode, and there is no hold check.
+# domains, and it is held inactive while the chains shift. As in functional
+# mode, the zero input delay only gives it a launch clock, the bound
+# replaces the clocked budget, and there is no hold check.
+set_input_delay {*}$core 0.0 [get_ports rst_cf_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_cf_n]
 set_false_path -hold -from [get_ports rst_cf_n]
 

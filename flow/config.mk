@@ -66,9 +66,9 @@ export TIE_MAX_SPAN      = 100
 # Clock gates and leaf buffers
 export CLOCK_PORTS           = clk_cf hclk
 export CLOCK_GATE_CELL       = sg13g2_slgcp_1
-export CLOCK_LEAF_CELL       = sg13g2_buf_2
-export CLOCK_LEAF_MAX_FANOUT = 8
-export CLOCK_LEAF_MAX_SPAN   = 60
+export CLOCK_LEAF_CELL       = sg13g2_buf_4
+export CLOCK_LEAF_MAX_FANOUT = 5
+export CLOCK_LEAF_MAX_SPAN   = 40
 
 # Clock tree
 export CLOCK_TRUNK_PORT      = clk_cf
@@ -88,8 +88,9 @@ export CLOCK_SKEW_LIMIT      = 0.6
 
 # Timing repair after the clock tree
 export HOLD_MARGIN       = 0.05
-export SLEW_MARGIN       = 20
-export CAP_MARGIN        = 20
+export SLEW_MARGIN       = 30
+export CAP_MARGIN        = 30
+export MAX_WIRE_LENGTH   = 600
 
 # Routing
 export GRT_ADJUSTMENTS   = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15

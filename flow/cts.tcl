@@ -89,7 +89,8 @@ detailed_placement
 # Timing repair at both corners, setup first. The scan controls are free,
 # so that the shift paths get their hold repair here too.
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

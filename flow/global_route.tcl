@@ -45,10 +45,12 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
 }
 
 # Slew, capacitance and hold on the global routes, repaired with incremental
-# routing. The margins cover the longer routed wires.
+# routing. Extraction reads the long wires slower than these estimates, so
+# the margins are wide and every long wire gets a repeater.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/7_3_congestion_repair.rpt

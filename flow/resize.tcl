@@ -10,6 +10,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 report_slack_by_clock $results/6_1_slack.txt
 
+# Every switching port meets a buffer of its own, beside its pin
+buffer_ports
 repair_design
 
 # Setup only. Hold is repaired once the clock tree exists.
