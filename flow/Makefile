@@ -172,11 +172,13 @@ ci-place: $(GPL) $(SDC_SHIFT) $(FLOW_DIR)/ci_place.tcl
 	SDC_MODE=$(SDC_FUNC) CI_ODB=$(CI_ODB) CHECK_LAYOUT=1 $(OPENROAD) $(FLOW_DIR)/ci_place.tcl
 	SDC_MODE=$(SDC_SHIFT) CI_ODB=$(CI_ODB) CHECK_LAYOUT=0 $(OPENROAD) $(FLOW_DIR)/ci_place.tcl
 
-check-floorplan: $(DPL)
-	$(PYROAD) $(FLOW_DIR)/check_floorplan.py $(SCAN) $(DPL)
+# ROUTED=1 checks the final database and requires its signal wiring
+check-floorplan: $(if $(ROUTED),$(FINAL),$(DPL))
+	$(PYROAD) $(FLOW_DIR)/check_floorplan.py $(SCAN) $(if $(ROUTED),$(FINAL) --routed,$(DPL))
 
-check-floorplan-selftest: $(DPL)
-	$(PYROAD) $(FLOW_DIR)/check_floorplan_selftest.py $(SCAN) $(DPL)
+check-floorplan-selftest: $(if $(ROUTED),$(FINAL),$(DPL))
+	$(PYROAD) $(FLOW_DIR)/check_floorplan_selftest.py $(SCAN) $(if $(ROUTED),$(FINAL),$(DPL)) \
+	  $(if $(SELFTEST_DIR),--scratch $(SELFTEST_DIR))
 
 clean:
 	rm -rf $(R)
