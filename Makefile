@@ -18,7 +18,8 @@ BUILD      := build
 
 test: ci
 
-ci: model-test cases-check xcheck xcheck-selftest function flow-ci early check-floorplan
+ci: model-test cases-check xcheck xcheck-selftest function flow-ci early check-floorplan \
+    power-sources-check power-sources-selftest
 
 model-test:
 	$(PYTHON) -m pytest model -q
@@ -60,8 +61,10 @@ place:
 pair-synth:
 	$(MAKE) -C flow/pair synth
 
+# Both levels from RTL to GDS, then sign-off and the own checks. Every step
+# runs whose inputs were built, and the summary lists those that failed.
 signoff:
-	signoff run signoff/$(BLOCK).toml
+	$(PYTHON) tests/signoff_steps.py
 
 clean:
 	rm -rf $(BUILD)/$(BLOCK) $(BUILD)/$(PAIR) $(BUILD)/cases $(BUILD)/signoff

@@ -20,3 +20,25 @@ scan-shift:
 
 scan-shift-selftest:
 	$(PYTHON) tests/scan/scan_shift_selftest.py
+
+# ===========================================================================
+# IR-drop feed points
+# ===========================================================================
+.PHONY: power-sources power-sources-check power-sources-selftest
+GRID_ODB ?= build/selenga_cfe/6_1_global_place.odb
+
+# Rewrites the generated [power] section of the block sign-off
+power-sources:
+	openroad -python -exit flow/power_sources.py $(GRID_ODB) signoff/selenga_cfe.toml
+
+power-sources-check:
+	openroad -python -exit flow/power_sources.py $(GRID_ODB) signoff/selenga_cfe.toml --check
+
+# One feed point moved by half a micron must fail the check
+power-sources-selftest:
+	mkdir -p build/checks/power_sources
+	sed '0,/^  \["TopMetal1", \([0-9.]*\), \([0-9]*\)\.500\]/s//  ["TopMetal1", \1, \2.000]/' \
+	  signoff/selenga_cfe.toml > build/checks/power_sources/moved.toml
+	! cmp -s signoff/selenga_cfe.toml build/checks/power_sources/moved.toml
+	! openroad -python -exit flow/power_sources.py $(GRID_ODB) build/checks/power_sources/moved.toml --check
+	@echo "power-sources selftest: the moved feed point is caught"
