@@ -6,10 +6,13 @@
 include = "signoff/selenga_cfe_pair.limits.toml"
 design  = "designs/selenga_cfe_pair.json"
 
+[vars]
+results = "build/selenga_cfe_pair"
+
 [files]
-synth = "build/selenga_cfe_pair/1_synth.v"
-odb   = "build/selenga_cfe_pair/6_final.odb"
-gds   = "build/selenga_cfe_pair/6_final.gds"
+synth = "$results/1_synth.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros

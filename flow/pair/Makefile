@@ -118,9 +118,10 @@ $(GDS): $(FINAL) $(BLOCK_GDS) $(PAIR_DIR)/gds.py
 # ===========================================================================
 flat-timing: $(FINAL) $(PAIR_DIR)/flat_timing.tcl $(BLOCK_VIEWS)/$(BLOCK).v
 	for corner in slow fast; do \
-	  CORNER=$$corner sta -no_init -exit $(PAIR_DIR)/flat_timing.tcl > $(R)/logs/flat_timing_$$corner.log 2>&1 || \
+	  CORNER=$$corner SDC_SHIFT=$(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc \
+	    sta -no_init -exit $(PAIR_DIR)/flat_timing.tcl > $(R)/logs/flat_timing_$$corner.log 2>&1 || \
 	    { grep -E "^(FAIL|Error)" $(R)/logs/flat_timing_$$corner.log; exit 1; }; \
-	  grep -E "^(setup|hold) " $(R)/logs/flat_timing_$$corner.log; \
+	  grep -E "^(setup|hold|mean_clock_arrival|port) " $(R)/logs/flat_timing_$$corner.log; \
 	done
 
 # ===========================================================================

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # flat_timing.tcl
-# Flat timing of the pass-through link between the blocks
+# Flat timing of the pass-through link and the pair ports
 # ---------------------------------------------------------------------------
 set results $::env(RESULTS_DIR)
 set corner  $::env(CORNER)
@@ -18,12 +18,25 @@ read_verilog $::env(BLOCK_VIEWS)/$::env(BLOCK).v
 read_verilog $results/6_final.v
 link_design $::env(DESIGN)
 
+# Parasitics
+# Reading the pair's parasitics drops the inner part and loads of every net
+# that crosses into a block, so the blocks' parasitics always follow them
+proc read_parasitics {} {
+  global results corner name
+  read_spef $results/6_final_$corner.spef
+  foreach instance {u_west u_east} {
+    read_spef -path $instance $::env(BLOCK_VIEWS)/$::env(BLOCK)_$name.spef
+  }
+}
+read_parasitics
+
+# Constraints
+# The port budgets count from the mean clock arrival at the registers of both
+# blocks, so the SDC is read after the parasitics. These are read again after
+# it, because a port load set after them is timed wrongly until then.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-read_spef $results/6_final_$corner.spef
-foreach instance {u_west u_east} {
-  read_spef -path $instance $::env(BLOCK_VIEWS)/$::env(BLOCK)_$name.spef
-}
+read_parasitics
 
 # ===========================================================================
 # Pass-through link
@@ -62,4 +75,107 @@ foreach {check delay} {setup max hold min} {
 close $report
 report_checks -from $launch -through $link -to $capture -path_delay min_max -format full_clock_expanded \
   -fields {slew cap} >> $results/flat_timing_$corner.txt
+
+# ===========================================================================
+# Ports
+# ===========================================================================
+# Every path from a pair input into the registers and macros of the blocks,
+# and from their registers to a pair output. Scan enable and scan mode are
+# held by case analysis in both modes and start no path. The setup figure
+# of rst_cf_n is its max delay bound, and its hold check is set false.
+set port_groups {
+  bm_in     input  {bm_in_*}
+  iq        input  {west_iq_* east_iq_*}
+  res_ready input  {west_res_ready east_res_ready}
+  ahb_in    input  {west_ahb_* east_ahb_*}
+  hresetn   input  {hresetn}
+  rst_cf_n  input  {rst_cf_n}
+  scan_in   input  {west_scan_in* east_scan_in*}
+  bm_out    output {bm_out_*}
+  res_out   output {west_res_* east_res_*}
+  ahb_out   output {west_ahb_* east_ahb_*}
+  scan_out  output {west_scan_out* east_scan_out*}
+}
+set no_hold_check {rst_cf_n}
+set port_report $results/flat_timing_ports_$corner.txt
+
+proc emit {file line} {
+  set channel [open $file a]
+  puts $channel $line
+  close $channel
+  puts $line
+}
+
+proc time_ports {mode} {
+  global corner port_groups no_hold_check port_report
+  set failed 0
+
+  foreach clock {clk_cf hclk} {
+    set reference [get_full_name [lindex [at_mean_arrival $clock] end]]
+    emit $port_report [format "mean_clock_arrival %-5s %-5s %-6s %7.3f ns  reference %s" $corner $mode $clock \
+      [mean_clock_arrival $clock] $reference]
+  }
+
+  foreach {group direction patterns} $port_groups {
+    set ports [get_ports -filter "direction == $direction" $patterns]
+    set side  [expr {$direction eq "input" ? "-from" : "-to"}]
+    if {![llength $ports]} {
+      puts "FAIL: $mode at $corner: no $direction port matches $patterns"
+      incr failed
+      continue
+    }
+    foreach {check delay} {setup max hold min} {
+      set worst {}
+      foreach end [find_timing_paths $side $ports -path_delay $delay -group_path_count 100000 \
+                     -endpoint_path_count 1] {
+        set pin   [get_full_name [$end pin]]
+        set slack [$end slack]
+        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+          dict set worst $pin $slack
+        }
+      }
+      set line [format "port %-5s %-5s %-5s %-9s ports %4d  endpoints %5d" $check $corner $mode $group \
+        [llength $ports] [dict size $worst]]
+      if {![dict size $worst]} {
+        if {$check eq "hold" && $group in $no_hold_check} {
+          emit $port_report "$line  no check"
+        } else {
+          emit $port_report "$line  none timed"
+          puts "FAIL: $check $mode at $corner: group $group times no endpoint"
+          incr failed
+        }
+        continue
+      }
+      set slack [expr {[tcl::mathfunc::min {*}[dict values $worst]] * 1e9}]
+      emit $port_report [format "%s  worst slack %8.3f ns" $line $slack]
+      if {$slack < 0} {
+        puts "FAIL: $check $mode at $corner: group $group worst slack [format %.3f $slack] ns"
+        incr failed
+      }
+    }
+  }
+
+  foreach {group direction patterns} $port_groups {
+    set ports [get_ports -filter "direction == $direction" $patterns]
+    set side  [expr {$direction eq "input" ? "-from" : "-to"}]
+    if {![llength $ports]} continue
+    report_checks $side $ports -path_delay min_max -format full_clock_expanded -fields {slew cap} \
+      >> $port_report
+  }
+  return $failed
+}
+
+set channel [open $port_report w]
+puts $channel "# flat timing of the pair ports at $name, generated by flow/pair/flat_timing.tcl"
+close $channel
+
+incr failed [time_ports func]
+
+# Shift mode
+# The shift SDC sets every port budget, case and exception of the functional
+# SDC again, so it is read on top of it in the same session.
+read_sdc $::env(SDC_SHIFT)
+read_parasitics
+incr failed [time_ports shift]
+
 exit [expr {$failed > 0}]
