@@ -499,8 +499,9 @@ shift       1            1              Scan shift at 20 MHz on both clocks
 
 Scan is full scan on SG13G2 scan flip-flops in nine chains. Chains 0 to 7 are on ``clk_cf`` and
 chain 8 is on ``hclk``. Clock gates pass the clock while ``scan_en`` is high, and ``scan_mode``
-bypasses the reset synchronizers. Chains are stitched by placement inside one clock domain, and no
-chain ends on the first stage of a synchronizer.
+bypasses the reset synchronizers. Chains are stitched by placement inside one clock domain. Each
+chain ends on the register of its clock nearest its ``scan_out`` pin, so that the block model
+holds its output arc, and no chain ends on the first stage of a synchronizer.
 
 10 Pass-through
 ===============
@@ -529,10 +530,31 @@ RM_IHPSG13_2P_1024x32_c2_bm_bist    685.49 x 385.37    0.2642 (four)
 RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77    0.1507 (two)
 ==================================  =================  ===================
 
-The six macros take 1.358 mm2. With about 0.70 mm2 of standard cells, the core is about 3.96 mm2,
-or 1,780 by 2,225 um. Two macros side by side take 1,371 um of the width. The rest is shared by
-two side margins and a central channel of at least 60, 60 and 120 um, with halos of at least
-40 um around every macro.
+The six macros take 1.358 mm2. Two macros side by side take 1,371 um of the width. The rest is
+shared by two side margins and a central channel of at least 60, 60 and 120 um, with halos of at
+least 40 um around every macro.
+
+The RTL is frozen with ``CANDIDATES`` = 8. The frozen outline below follows from its netlist
+after scan replacement (0.6133 mm2 of standard cells, 5,630 scan flip-flops) and the macros, and
+it is fixed from here on.
+
+==================================  ==========================
+Quantity                            Frozen value
+==================================  ==========================
+Standard cells after scan           613,264 um2
+Macros                              1,357,969 um2
+Utilization at floorplan            51.99%
+Core (w x h)                        1,741.44 x 2,177.28 um
+Core height over width              1.2503
+Die (w x h)                         1,761.60 x 2,199.96 um
+die_area_um2                        3,875,450
+Side margins (west and east)        123.36 um
+Central channel                     123.74 um
+North margin                        60.48 um
+==================================  ==========================
+
+The die adds a ring of 10.08 um on the west and east and 11.34 um on the south and north to the
+core, so that the supply straps end inside the outline.
 
 11.2 Macro rows
 ---------------
@@ -554,6 +576,19 @@ sits against ``u_neighbor``. The output stage, the IQ input registers, the AHB r
 crossings sit along the south edge. The IQ pipeline runs north and the final sums run south in
 the central channel.
 
+The frozen outline gives these macro origins (lower left corner, in um from the die origin).
+
+==============  ==================  ===========
+Instance        Origin (x, y)       Orientation
+==============  ==================  ===========
+``u_state0``    133.44, 1,742.58    R0
+``u_state1``    942.24, 1,742.58    R0
+``u_state2``    133.44, 1,077.30    MX
+``u_state3``    942.24, 1,077.30    MX
+``u_neighbor``  133.44, 347.76      MX
+``u_outbuf``    942.24, 347.76      R0
+==============  ==================  ===========
+
 11.3 Pins
 ---------
 
@@ -569,7 +604,10 @@ The grid consists of Metal1 rails, Metal5 stripes over every macro that cross it
 pins, and TopMetal1 straps over the whole block, which are the block's supply pins. A band of
 Metal5 tracks over row 2 is left free for the pass-through bus, which crosses the macros and the
 central channel on Metal5. TopMetal2 belongs to the chip grid, and the static IR analysis feeds
-the block at the assumed crossings of that grid. The static IR-drop limit of 3% per rail is
+the block at the assumed crossings of that grid. The chip grid is taken as horizontal TopMetal2
+straps, 10 um wide at a 60 um pitch, as the pair draws them. In block coordinates the VSS straps
+are centred at 10.5 um and the VDD straps at 40.5 um, plus multiples of the pitch, which gives
+1,584 feed points on the TopMetal1 straps of each net. The static IR-drop limit of 3% per rail is
 shared as 2.5% in the block and 0.5% in the top.
 
 12 Clock Tree

@@ -94,19 +94,38 @@ def is_sync_first_stage(inst):
     return any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in sync_first_stages)
 
 
+def pin_distance(inst, bterm):
+    box = inst.getBBox()
+    pin = bterm.getBBox()
+    return abs((box.xMin() + box.xMax() - pin.xMin() - pin.xMax()) // 2) + \
+        abs((box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) // 2)
+
+
 chains = []
 for clock, count in chain_plan:
     ordered = sorted(flops[clock], key=curve_position)
+    segments = [ordered[len(ordered) * index // count:len(ordered) * (index + 1) // count]
+                for index in range(count)]
+
+    # Each chain ends on the flop of its clock nearest its scan_out pin, taken
+    # from whichever chain holds it, so that the output path is short and its
+    # earliest and latest arrivals agree within the block model's single arc.
+    # A chain never ends on the first stage of a synchronizer, whose output
+    # would reach scan_out with no settling time.
+    ends = []
     for index in range(count):
-        chain = ordered[len(ordered) * index // count:len(ordered) * (index + 1) // count]
-        # A chain never ends on the first stage of a synchronizer, whose
-        # output would reach scan_out with no settling time
-        last = len(chain) - 1
-        while last >= 0 and is_sync_first_stage(chain[last]):
-            last -= 1
-        if last < 0:
-            sys.exit(f"chain {len(chains)} holds synchronizer first stages only")
-        chain.append(chain.pop(last))
+        number = len(chains) + index
+        scan_out = block.findBTerm(f"scan_out[{number}]")
+        if scan_out is None:
+            sys.exit(f"no port scan_out[{number}]")
+        taken = {inst.getName() for inst in ends}
+        candidates = [inst for inst in ordered if not is_sync_first_stage(inst) and inst.getName() not in taken]
+        if not candidates:
+            sys.exit(f"chain {number} finds no flop to end on")
+        ends.append(min(candidates, key=lambda inst: pin_distance(inst, scan_out)))
+    taken = {inst.getName() for inst in ends}
+    for segment, last in zip(segments, ends):
+        chain = [inst for inst in segment if inst.getName() not in taken] + [last]
         chains.append((clock, chain))
 
 # ===========================================================================
