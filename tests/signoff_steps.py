@@ -27,7 +27,8 @@ block = os.path.join(PROJECT, "build", "selenga_cfe")
 STEPS = [
     ("block",           [],                 make + ["-C", "flow", "all"]),
     ("floorplan",       ["block"],          make + ["-C", "flow", "check-floorplan", "ROUTED=1"]),
-    ("floorplan_self",  ["block"],          make + ["-C", "flow", "check-floorplan-selftest"]),
+    ("floorplan_self",  ["block"],          make + ["-C", "flow", "check-floorplan-selftest", "ROUTED=1",
+                                             "SELFTEST_DIR=" + os.path.join(PROJECT, "build", "checks", "floorplan")]),
     ("power_sources",   ["block"],          ["openroad", "-python", "-exit", "flow/power_sources.py",
                                              os.path.join(block, "7_final.odb"), "signoff/selenga_cfe.toml",
                                              "--check"]),
