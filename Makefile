@@ -34,7 +34,7 @@ cases-check:
 	diff -r tests/cases $(BUILD)/cases
 
 function:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants
 
 flow-ci:
 	$(MAKE) -C flow ci-place CANDIDATES=$(CANDIDATES)

@@ -55,3 +55,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["west_scan_in*", "west_scan_out*", "east_scan_in*", "east_scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched in each block's layout; the block's RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cf_n"]
+to     = ["u_west.rst_cf_n", "u_east.rst_cf_n"]
+reason = "the core reset enters each block through its port buffer alone; each block releases it through its own synchronizers"

@@ -1,0 +1,18 @@
+name,figure,value
+selenga_cfe,bench_cycles,6939
+selenga_cfe,bench_results_first_ns,21040
+selenga_cfe,bench_results_last_ns,64550
+selenga_cfe,bench_results_per_cycle,1
+selenga_cfe,cell_area_um2,760702
+selenga_cfe,core_area_um2,3.7916e+06
+selenga_cfe,die_area_um2,3.87545e+06
+selenga_cfe,excepted_endpoints,5410
+selenga_cfe,exceptions,24
+selenga_cfe,hold_slack_ns,0.058498
+selenga_cfe,max_delays_ns,10
+selenga_cfe,period_ns,10
+selenga_cfe,power_mw,57.5157
+selenga_cfe,setup_slack_ns,0.401293
+selenga_cfe,synth_cells,40515
+selenga_cfe,timed_endpoints,32366
+selenga_cfe,wire_length_um,2.82465e+06
