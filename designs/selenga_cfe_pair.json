@@ -38,7 +38,9 @@
       "+test=workload",
       "+test=passthrough",
       "+test=registers",
-      "+test=reset_core"
+      "+test=reset_core",
+      "+test=register_map",
+      "+test=stream_errors"
     ]
   },
   "spec": "doc/specification.rst",
