@@ -78,7 +78,7 @@ for name, needs, command in STEPS:
         verdict = verdicts[-1] if verdicts else "no verdict"
     if code == 0 and verdict.startswith("SIGNOFF OPEN"):
         results[name] = ("open", verdict, seconds)
-    elif code == 0 and verdict in ("", "SIGNOFF PASS"):
+    elif code == 0 and (verdict == "" or verdict.startswith("SIGNOFF PASS")):
         results[name] = ("pass", verdict, seconds)
     elif code == 0:
         results[name] = ("fail", verdict, seconds)
