@@ -3,9 +3,9 @@
 ..  Faults found in the plan and their fixes
 ..  ---------------------------------------------------------------------------
 
-========================
+=======================
 Selenga-CFE Plan Review
-========================
+=======================
 
 1 Findings
 ==========
@@ -54,8 +54,8 @@ R13    Minor     Hold between abutted instances was not  Flat timing of the pair
                  budgeted (-0.03 ns at fast).            fast corner, delay cells at
                                                          stage 1 where needed.
 R14    Minor     The IQ budget was 3.75 ns, not 4.2,     Figures corrected; every AHB      port checks in mode
-                 and a same-cycle AHB ERROR left 1.4 ns. output registered, ERROR after   func, ratios
-                                                         one wait state.
+                 and a same-cycle AHB ERROR left         output registered, ERROR after    func, ratios
+                 1.4 ns.                                 one wait state.
 =====  ========  ======================================  ================================  ======================
 
 2 Second Review
@@ -83,10 +83,10 @@ S4     Serious   After a core reset in mid-firing the    The gate count restarts
                                                          short firing invalidates its
                                                          ensemble.
 S5     Serious   At power-up the core loaded a holding   The holding register is reset to  first_cycle
-                 register that nothing had initialized.  the default set while both resets
-                                                         are low.
+                 register that nothing had               the default set while both
+                 initialized.                            resets are low.
 S6     Serious   ``hresetn`` falling just before a copy  Staging registers and the apply   apply_race
-                 edge could leave a mix of staged, reset request are cleared synchronously
-                 and old bits in the holding register.   from the second edge after
-                                                         ``hresetn`` falls.
+                 edge could leave a mix of staged,       request are cleared
+                 reset and old bits in the holding       synchronously from the second
+                 register.                               edge after ``hresetn`` falls.
 =====  ========  ======================================  ================================  ======================

@@ -534,9 +534,9 @@ The six macros take 1.358 mm2. Two macros side by side take 1,371 um of the widt
 shared by two side margins and a central channel of at least 60, 60 and 120 um, with halos of at
 least 40 um around every macro.
 
-The RTL is frozen with ``CANDIDATES`` = 8. The frozen outline below follows from its netlist
-after scan replacement (0.6133 mm2 of standard cells, 5,630 scan flip-flops) and the macros, and
-it is fixed from here on.
+The RTL is frozen at commit b5f6728 with ``CANDIDATES`` = 8. The frozen outline below follows from
+its netlist after scan replacement (0.6133 mm2 of standard cells, 5,630 scan flip-flops) and the
+macros, and it is fixed from here on.
 
 ==================================  ==========================
 Quantity                            Frozen value

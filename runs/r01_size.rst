@@ -3,9 +3,9 @@
 ..  Synthesized size against CANDIDATES
 ..  ---------------------------------------------------------------------------
 
-=====================================
+=======================================
 Run 01: Synthesized Size and CANDIDATES
-=====================================
+=======================================
 
 The first synthesis of the full RTL (``make -C flow synth``, Yosys with the slow-corner Liberty,
 clock gates on every enabled bank) was run at three values of ``CANDIDATES`` to set the size

@@ -3,9 +3,9 @@
 ..  First placement of the full design
 ..  ---------------------------------------------------------------------------
 
-===================================
+======================================
 Run 02: First Placement, CANDIDATES 12
-===================================
+======================================
 
 The first run of the flow from synthesis to detailed placement on the full RTL, before the size
 parameter was fixed, with scan flops, clock gates, 5% derates and the specification's

@@ -3,9 +3,9 @@
 ..  First routed block at CANDIDATES 8
 ..  ---------------------------------------------------------------------------
 
-===============================
+==================================
 Run 03: Routed Block, CANDIDATES 8
-===============================
+==================================
 
 The block was taken from synthesis to GDS with ``make -C flow all`` (8 threads) at
 ``CANDIDATES`` = 8. The figures come from the stage reports of the flow (``flow/report.tcl`` and

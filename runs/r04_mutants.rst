@@ -3,9 +3,9 @@
 ..  Mutation check and the tests it asked for
 ..  ---------------------------------------------------------------------------
 
-=====================
+======================
 Run 04: Mutation Check
-=====================
+======================
 
 ``signoff run signoff/selenga_cfe.toml --only mutants,coverage`` on the first passing testbench
 caught 23 of 30 mutants over all modules (the bar is 26) and 19 of 20 in control logic (the bar

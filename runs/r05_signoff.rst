@@ -3,9 +3,9 @@
 ..  First sign-off groups on the routed block
 ..  ---------------------------------------------------------------------------
 
-=========================================
+===========================================
 Run 05: First Sign-off Groups, Routed Block
-=========================================
+===========================================
 
 The sign-off command was run on a copy of the routed database of run 03 (``-D
 results=build/snap_r05``), one group at a time with its own ``--out``: ``timing``, ``layout`` and

@@ -3,9 +3,9 @@
 ..  Clean flow with repair fixes and whole block sign-off
 ..  ---------------------------------------------------------------------------
 
-============================================
+===========================================
 Run 06: Clean Flow and Whole Block Sign-off
-============================================
+===========================================
 
 The flow was run from synthesis to GDS in an empty results folder (``make -C flow all``, 8
 threads, 28 minutes) at commit 39765df, with the fixes that run 05 called for:

@@ -13,46 +13,49 @@ abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
 ## Status
 
-The block is **not signed off**. Its RTL, testbench, model and flow are complete at full size
-(``CANDIDATES`` = 8), the block is routed to GDS with met functional timing, and the first
-sign-off groups have run on that layout. The pair is built from the block's views. The open items
-stand in ``signoff/pending``. The figures below come from commit 87d7f40 of the flow, run
-records 03 to 05 in ``runs/``.
+The block `selenga_cfe` is **signed off**: the whole run of `signoff run signoff/selenga_cfe.toml`
+ends in SIGNOFF PASS. The pair `selenga_cfe_pair` is routed to GDS and is **not signed off**. Its
+open items stand in `signoff/pending`. The RTL is frozen at commit b5f6728, and `rtl/` has not
+changed since (section 11.1 of the Selenga-CFE Specification). The figures below come from run 07, a
+`make signoff` from a clean checkout of commit f0e80a1, whose flow, RTL and constraints are those of
+the current commit. Run records are in `runs/`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, run 07 | Source |
 |---|---|---|---|
-| Clock clk_cf / hclk | 10.0 / 20.0 ns | 10.0 / 20.0 ns | all |
-| Setup WNS, func, slow, extracted | >= 0 | +0.42 ns clk_cf, +6.56 ns hclk (flow); sign-off func passes | 03, 05 |
-| Hold WNS, func, fast | >= 0 | +0.02 ns clk_cf, +0.08 ns hclk (flow); sign-off func passes | 03, 05 |
-| Shift mode timing | >= 0 | recovery -5.92 ns from rst_cf_n (open) | 05 |
-| clk_cf insertion delay, slow | <= 2.7 ns | 2.146 ns | 03 |
-| clk_cf skew, all sinks with SRAM clocks, slow | <= 0.6 ns | 0.445 ns | 03 |
-| Clock-pin slew, typical | <= 150 ps | 204.8 ps (open) | 05 |
-| Results per cycle, workload | >= 1.0 | 1.0 | bench |
-| Utilization at floorplan | 52% | 51.99% (54.7% routed) | 03 |
-| Core outline, height / width | 1.25 | 1741.44 x 2177.28 um (1.2503) | 03 |
-| Placed cells | about 32,000 | 40,470 routed (38,352 placed) | 03 |
-| Static IR drop, block | <= 2.5% | 0.087% fed at all TopMetal1 pins; chip-grid sources not set (open) | 05 |
-| Router violations, antennas | 0 | 0, 0 | 03, 05 |
-| LVS | every pin on its net | passes (11 of 11) | 05 |
-| DRC, main rules of the kit's deck | no marker | passes (3 of 3); density not checked | 05 |
-| Gate-level simulation, synthesized and final netlists | every run passes | 24 of 24 | 05 |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 04 |
-| Line and branch coverage | >= 90% | 99.8% / 99.75% | 04 |
-| Liberty against the routed block | within 100 ps | every arc within 13 ps but scan_out[3] earliest clock-to-output (153.8 ps, open) | views |
-| Pair pass-through by abutment | every bit | 137 of 137 twins and abutted bits, no added routing | pair |
-| Pair flat timing between instances | >= 0 | setup +7.72 ns slow, hold +0.25 ns fast | pair |
+| Clock clk_cf / hclk | 10.0 / 20.0 ns | 10.0 / 20.0 ns | sign-off |
+| Setup WNS, every mode and corner | >= 0 | +0.376 ns (func, slow) | sign-off |
+| Hold WNS, every mode and corner | >= 0 | +0.033 ns (fast) | sign-off |
+| clk_cf insertion delay, slow | <= 2.7 ns | 2.192 ns | flow/clock_report.tcl |
+| clk_cf skew, all sinks with SRAM clocks, slow | <= 0.6 ns | 0.464 ns | flow/clock_report.tcl |
+| Clock-pin slew, typical | <= 150 ps | 141.0 ps | sign-off |
+| Slew, capacitance, fanout, port buffers | no violation | none | sign-off |
+| Results per cycle, workload | >= 1.0 | 1.0 | sign-off |
+| Power on the workload | | 57.6 mW | sign-off |
+| Static IR drop, block, fed at the chip grid crossings | <= 2.5% | 0.124% VDD, 0.110% VSS | sign-off |
+| Utilization at floorplan | 52% | 51.99% (55.9% routed) | flow/check_floorplan.py |
+| Core outline, height / width | 1.25 | 1741.44 x 2177.28 um (1.2503) | flow/check_floorplan.py |
+| Die | | 1761.60 x 2199.96 um, 3,875,450 um2 | sign-off |
+| Placed cells | about 32,000 | 43,019 (32,042 logic cells) | sign-off |
+| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 (3 of 3), 11 of 11 | sign-off |
+| Gate-level simulation, synthesized and final | every run | 24 of 24 | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | sign-off |
+| Line and branch coverage | >= 90% | 99.8% / 99.75% | sign-off |
+| Scan chains, flushed | 9 | 9, every chain | tests/scan |
+| Liberty against the routed block | within 100 ps | 57.5 ps slow, 45.5 typ, 35.7 fast | flow/views/check_liberty.py |
+| Pair pass-through by abutment | every bit | 137 of 137, no added routing | flow/pair checks |
+| Pair flat timing, link and ports | >= 0 | link hold +0.98 ns slow; every port path met | flow/pair/flat_timing.tcl |
 
 Closed: the specification, interface and plan review; the reference model and generated cases;
-the full RTL; the block testbench (12 runs, 2.6 s) and the pair testbench; `signoff --only
-lock,design,bench,mutants,coverage`; the flow through GDS; the logic and layout groups of
-sign-off, DRC, LVS and gate-level simulation; the four-state and scan shift checks; the floorplan and scan check.
+the full RTL, now frozen; the block and pair testbenches; the block flow to GDS with its scan
+chains, clock tree and views; the whole block sign-off; the four-state, scan shift, floorplan,
+IR feed point, Liberty, abutment, twin-pin, TopMetal2 spacing and flat timing checks; `make
+signoff` from a clean checkout.
 
-Open: shift-mode reset timing, slew, capacitance and port buffers, clock-pin slew at typical,
-the IR sources at the chip grid, the pair's own sign-off run
-and its hold at the block inputs, one Liberty arc, and the RTL freeze with its final outline.
-The locked limits plan 64,000 cells where the specification plans about 32,000; this is listed
-as ``lock_cells``.
+Open: the pair's sign-off. Its misses that the command cannot judge through the block models
+(hold at the pair inputs against an ideal port clock, the abutted nets without parasitics, the
+port buffers inside the blocks) are `tool:` rows, and flat timing stands in for the first two.
+The locked limits plan 64,000 cells where the specification plans about 32,000 (`lock_cells`),
+and plan no cell count for the pair.
 
 `signoff` is the installed sign-off command, a tool that the project needs. Nothing in this
 repository copies or wraps its checks.
@@ -82,9 +85,9 @@ sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 kit 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, case regeneration check, `signoff --only lock,design,bench,mutants`, the flow through placement with its checks, `signoff --early` on both levels, the floorplan and scan check |
+| `make ci` | The test command: model tests, case regeneration check, four-state check, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `signoff --early` on both levels, the floorplan and scan check, the IR feed point check |
 | `make place` | Synthesis to detailed placement of `selenga_cfe` (databases in `build/selenga_cfe/`) |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make signoff` | Full sign-off run of the block |
+| `make signoff` | Both levels from RTL to GDS, the views of the block, the whole sign-off run of each level and every own check, with a summary of the steps in `build/signoff_steps/summary.txt` |
 
 `build/` is a work folder and is never committed.
