@@ -61,7 +61,7 @@ reason = "the chains are stitched in each block's layout; the block's RTL ties s
 # ---------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_cf_n"]
 to     = ["u_west.rst_cf_n", "u_east.rst_cf_n"]
-reason = "the core reset enters each block through its port buffer alone; each block releases it through its own synchronizers"
+reason = "the core reset enters each block through its port buffer alone, and each block releases it through its own synchronizers, which the block's sign-off proves as a reset crossing"

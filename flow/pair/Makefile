@@ -46,7 +46,7 @@ place:     $(PLACE)
 cts:       $(CTS)
 route:     $(ROUTE)
 final:     $(FINAL)
-gds:       $(GDS)
+gds:       $(GDS) $(R)/layout.png
 
 $(R)/logs $(S):
 	mkdir -p $@
@@ -112,6 +112,10 @@ $(GDS): $(FINAL) $(BLOCK_GDS) $(PAIR_DIR)/gds.py
 	$(KLAYOUT) -zz -r $(PAIR_DIR)/gds.py > $(R)/logs/6_final_gds.log 2>&1 || \
 	  (tail -20 $(R)/logs/6_final_gds.log; exit 1)
 	@tail -1 $(R)/logs/6_final_gds.log
+
+$(R)/layout.png: $(GDS) $(PROJECT_DIR)/flow/layout_image.py
+	LAYOUT_GDS=$(GDS) $(KLAYOUT) -zz -r $(PROJECT_DIR)/flow/layout_image.py > $(R)/logs/layout_image.log 2>&1 || \
+	  (tail -20 $(R)/logs/layout_image.log; exit 1)
 
 # ===========================================================================
 # Flat timing of the link between the blocks
