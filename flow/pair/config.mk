@@ -64,3 +64,4 @@ export STRAP_OFFSET      = 10.0
 export TM2_WIDE          = 5.0
 export TM2_WIDE_SPACING  = 5.0
 export TM2_WIDE_RUN      = 50.0
+export BRIDGE_RUNG_PITCH = 120.0

@@ -112,11 +112,25 @@ if {$bridge_via eq ""} {
   error "no TopMetal1 to TopMetal2 via of the strap width to copy"
 }
 
+# A bridge is two bars, one for each row of cuts, joined by rungs. The band
+# is taller than the 30 um up to which TopMetal2 needs no slit (Slt.c), and
+# the ladder leaves no solid part that wide.
+set rung_pitch [expr {round($::env(BRIDGE_RUNG_PITCH) * $dbu)}]
+
 proc add_bridge {net_name inst x_low x_high} {
-  global block tm1 tm2 band_low band_high bridge_via strap_width block_edge
+  global block tm1 tm2 band_low band_high bridge_via strap_width block_edge rung_pitch
   set net   [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $tm2 $x_low $band_low $x_high $band_high STRIPE
+  set bar_top    [expr {$band_low + $strap_width}]
+  set bar_bottom [expr {$band_high - $strap_width}]
+  odb::dbSBox_create $swire $tm2 $x_low $band_low $x_high $bar_top STRIPE
+  odb::dbSBox_create $swire $tm2 $x_low $bar_bottom $x_high $band_high STRIPE
+  for {set x $x_low} {$x + $strap_width <= $x_high} {incr x $rung_pitch} {
+    odb::dbSBox_create $swire $tm2 $x $bar_top [expr {$x + $strap_width}] $bar_bottom STRIPE
+  }
+  if {$x - $rung_pitch + $strap_width < $x_high} {
+    odb::dbSBox_create $swire $tm2 [expr {$x_high - $strap_width}] $bar_top $x_high $bar_bottom STRIPE
+  }
 
   # Channel straps under the bridge, entered at the bottom of the band
   set cuts 0
