@@ -121,8 +121,32 @@ proc add_bridge {net_name inst x_low x_high} {
   global block tm1 tm2 band_low band_high bridge_via strap_width block_edge rung_pitch
   set net   [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
+
+  # Block straps over the bridge, entered at their lower ends. The blocks are
+  # placed R0, so the outline corner is the pin origin.
+  set origin_x [[$inst getBBox] xMin]
+  set origin_y [[$inst getBBox] yMin]
+  set block_cuts {}
+  foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $tm1} continue
+      set x [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$origin_y + [$box yMin] + $strap_width / 2}]
+      if {$y + $strap_width / 2 > $band_high} {
+        error "$net_name strap of [$inst getName] starts above the bridge band"
+      }
+      lappend block_cuts [list $x $y]
+    }
+  }
+  if {![llength $block_cuts]} {
+    error "$net_name bridge meets no block strap"
+  }
+
+  # Bars and rungs
+  # The upper bar starts at the lowest cut of this net, since the straps of
+  # the two nets start at slightly different heights in the block.
   set bar_top    [expr {$band_low + $strap_width}]
-  set bar_bottom [expr {$band_high - $strap_width}]
+  set bar_bottom [tcl::mathfunc::min {*}[lmap cut $block_cuts {expr {[lindex $cut 1] - $strap_width / 2}}]]
   odb::dbSBox_create $swire $tm2 $x_low $band_low $x_high $bar_top STRIPE
   odb::dbSBox_create $swire $tm2 $x_low $bar_bottom $x_high $band_high STRIPE
   for {set x $x_low} {$x + $strap_width <= $x_high} {incr x $rung_pitch} {
@@ -130,6 +154,9 @@ proc add_bridge {net_name inst x_low x_high} {
   }
   if {$x - $rung_pitch + $strap_width < $x_high} {
     odb::dbSBox_create $swire $tm2 [expr {$x_high - $strap_width}] $bar_top $x_high $bar_bottom STRIPE
+  }
+  foreach cut $block_cuts {
+    odb::dbSBox_create $swire $bridge_via {*}$cut STRIPE
   }
 
   # Channel straps under the bridge, entered at the bottom of the band
@@ -147,25 +174,7 @@ proc add_bridge {net_name inst x_low x_high} {
   if {$cuts == 0} {
     error "$net_name bridge meets no channel strap"
   }
-
-  # Block straps over the bridge, entered at their lower ends
-  set pins 0
-  # The blocks are placed R0, so the outline corner is the pin origin
-  set origin_x [[$inst getBBox] xMin]
-  set origin_y [[$inst getBBox] yMin]
-  foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[$box getTechLayer] ne $tm1} continue
-      set x [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {$origin_y + [$box yMin] + $strap_width / 2}]
-      if {$y + $strap_width / 2 > $band_high} {
-        error "$net_name strap of [$inst getName] starts above the bridge band"
-      }
-      odb::dbSBox_create $swire $bridge_via $x $y STRIPE
-      incr pins
-    }
-  }
-  puts "$net_name bridge: $cuts channel straps, $pins block straps"
+  puts "$net_name bridge: $cuts channel straps, [llength $block_cuts] block straps"
 }
 
 add_bridge VDD $west [$die xMin] [expr {$seam - $gap / 2}]
