@@ -95,12 +95,13 @@ coverage (100% of lines and branches), power and IR, and failed:
     fail reset/rst_cf_n: rst_cf_n reaches u_east.rst_cf_n, which is no flip-flop
     error run: runs/signoff.csv has no row for selenga_cfe_pair
 
-The two DRC markers are the bridge bands of the pair's grid, 41 um of solid TopMetal2 where the
-kit allows 30 without a slit. Each bridge is now a ladder of two 10 um bars joined by rungs
-(commit 0d0cdd3). The reset crossing of the pair ends on the blocks' pins, so its entry is now
-taken on its reason, and the block's run proves the synchronizers behind them. The mutants
-survive because the pair testbench did not compare velocities exactly. Hold at the pair inputs,
-the parasitics of the abutted nets and the port buffers are pending as ``tool:`` rows.
+The two DRC markers are the bridge bands of the pair's grid, 41 um of solid TopMetal2 where the kit
+allows 30 without a slit. Each bridge is now a ladder of two 10 um bars joined by rungs (commits
+0d0cdd3 and its follow-up, which starts the upper bar at the lowest cut of its net, since the first
+ladder left 0.21 um slivers of the cuts below the bar). The pair's DRC then passed (``--only drc``, 406 s). The reset crossing of the pair ends on the blocks' pins, so its entry is now taken on its
+reason, and the block's run proves the synchronizers behind them. The mutants survive because the
+pair testbench did not compare velocities exactly. Hold at the pair inputs, the parasitics of the
+abutted nets and the port buffers are pending as ``tool:`` rows.
 
 An antenna deck made at run time from the kit's, with the diode credit removed, found 120
 markers inside the kit's SRAMs and one net inside the block (cumulative Metal4 ratio 200.4
