@@ -32,7 +32,9 @@
       "tb/selenga_cfe_pair_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",
@@ -40,7 +42,11 @@
       "+test=registers",
       "+test=reset_core",
       "+test=register_map",
-      "+test=stream_errors"
+      "+test=stream_errors",
+      "+test=cases",
+      "+test=bus_reset",
+      "+test=overflow",
+      "+test=twins"
     ]
   },
   "spec": "doc/specification.rst",
