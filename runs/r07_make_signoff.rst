@@ -98,10 +98,12 @@ coverage (100% of lines and branches), power and IR, and failed:
 The two DRC markers are the bridge bands of the pair's grid, 41 um of solid TopMetal2 where the kit
 allows 30 without a slit. Each bridge is now a ladder of two 10 um bars joined by rungs (commits
 0d0cdd3 and its follow-up, which starts the upper bar at the lowest cut of its net, since the first
-ladder left 0.21 um slivers of the cuts below the bar). The pair's DRC then passed (``--only drc``, 406 s). The reset crossing of the pair ends on the blocks' pins, so its entry is now taken on its
+ladder left 0.21 um slivers of the cuts below the bar). The pair's DRC then passed (``--only drc``,
+406 s). The reset crossing of the pair ends on the blocks' pins, so its entry is now taken on its
 reason, and the block's run proves the synchronizers behind them. The mutants survive because the
 pair testbench did not compare velocities exactly. Hold at the pair inputs, the parasitics of the
-abutted nets and the port buffers are pending as ``tool:`` rows.
+abutted nets and the port buffers are pending as ``tool:`` rows. Commit 66334e5 also carried an
+early part of the pair testbench of run 08.
 
 An antenna deck made at run time from the kit's, with the diode credit removed, found 120
 markers inside the kit's SRAMs and one net inside the block (cumulative Metal4 ratio 200.4

@@ -16,3 +16,16 @@ selenga_cfe,setup_slack_ns,0.401293
 selenga_cfe,synth_cells,40515
 selenga_cfe,timed_endpoints,32366
 selenga_cfe,wire_length_um,2.82465e+06
+selenga_cfe_pair,bench_cycles,8539
+selenga_cfe_pair,cell_area_um2,7301.15
+selenga_cfe_pair,core_area_um2,8.04853e+06
+selenga_cfe_pair,die_area_um2,8.08384e+06
+selenga_cfe_pair,excepted_endpoints,16
+selenga_cfe_pair,exceptions,8
+selenga_cfe_pair,hold_slack_ns,-1.62455
+selenga_cfe_pair,max_delays_ns,10
+selenga_cfe_pair,period_ns,10
+selenga_cfe_pair,power_mw,115.346
+selenga_cfe_pair,setup_slack_ns,1.31736
+selenga_cfe_pair,timed_endpoints,1450
+selenga_cfe_pair,wire_length_um,46229.6

@@ -11,16 +11,20 @@ abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
 ![Routed selenga_cfe, 1761.60 x 2199.96 um](runs/selenga_cfe_routed.png)
 
+![Routed selenga_cfe_pair, 3523.20 x 2294.46 um](runs/selenga_cfe_pair.png)
+
 ## Status
 
 The block `selenga_cfe` is **signed off**: the whole run of `signoff run signoff/selenga_cfe.toml`
-ends in SIGNOFF PASS. The pair `selenga_cfe_pair` is routed to GDS and is **not signed off**. Its
-open items stand in `signoff/pending`. The RTL is frozen at commit b5f6728, and `rtl/` has not
-changed since (section 11.1 of the Selenga-CFE Specification). The figures below come from run 07, a
-`make signoff` from a clean checkout of commit f0e80a1, whose flow, RTL and constraints are those of
-the current commit. Run records are in `runs/`.
+ends in SIGNOFF PASS. The pair `selenga_cfe_pair` is routed to GDS, and its whole run ends in
+SIGNOFF OPEN, so it is **not signed off**. Every item it leaves open stands in `signoff/pending`.
+The RTL is frozen at commit b5f6728, and `rtl/` has not changed since (section 11.1 of the
+Selenga-CFE Specification). The block's figures below come from run 07, a `make signoff` from a
+clean checkout of commit f0e80a1, whose block flow, RTL and constraints are those of the current
+commit. The pair's come from run 08 at commit 8f0dea6, which added the pair's bridge fix and
+testbench runs. Run records are in `runs/`.
 
-| Target | Specification | Measured, run 07 | Source |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock clk_cf / hclk | 10.0 / 20.0 ns | 10.0 / 20.0 ns | sign-off |
 | Setup WNS, every mode and corner | >= 0 | +0.376 ns (func, slow) | sign-off |
@@ -43,19 +47,25 @@ the current commit. Run records are in `runs/`.
 | Scan chains, flushed | 9 | 9, every chain | tests/scan |
 | Liberty against the routed block | within 100 ps | 57.5 ps slow, 45.5 typ, 35.7 fast | flow/views/check_liberty.py |
 | Pair pass-through by abutment | every bit | 137 of 137, no added routing | flow/pair checks |
-| Pair flat timing, link and ports | >= 0 | link hold +0.98 ns slow; every port path met | flow/pair/flat_timing.tcl |
+| Pair TopMetal2 spacing (TM2.bR) | >= 5 um beside wide lines | 13.16 um closest | flow/pair/check_tm2_spacing.py |
+| Pair flat timing, link | >= 0 | setup +7.268 / hold +0.978 ns slow, +8.708 / +0.312 ns fast | flow/pair/flat_timing.tcl |
+| Pair flat timing, every port path | >= 0 | setup +1.920 ns slow, hold +0.071 ns fast | flow/pair/flat_timing.tcl |
+| Pair DRC, LVS, levels | pass | pass | sign-off, run 08 |
+| Pair mutants, all / control | >= 85% / 70% | 96.7% / 100% | sign-off, run 08 |
+| Pair coverage, lines and branches | >= 90% | 100% / 100% | sign-off, run 08 |
+| Pair hold at its inputs, block models | >= 0 | -1.62 ns slow, -0.75 ns fast (open, `tool:`) | sign-off, run 08 |
 
-Closed: the specification, interface and plan review; the reference model and generated cases;
-the full RTL, now frozen; the block and pair testbenches; the block flow to GDS with its scan
-chains, clock tree and views; the whole block sign-off; the four-state, scan shift, floorplan,
-IR feed point, Liberty, abutment, twin-pin, TopMetal2 spacing and flat timing checks; `make
-signoff` from a clean checkout.
+Closed: the specification, interface and plan review; the reference model and generated cases; the
+full RTL, now frozen; the block and pair testbenches; the block flow to GDS with its scan chains,
+clock tree and views; the whole block sign-off; the pair flow to GDS; the four-state, scan shift,
+floorplan, IR feed point, Liberty, abutment, twin-pin, TopMetal2 spacing and flat timing checks;
+`make signoff` from a clean checkout.
 
-Open: the pair's sign-off. Its misses that the command cannot judge through the block models
-(hold at the pair inputs against an ideal port clock, the abutted nets without parasitics, the
-port buffers inside the blocks) are `tool:` rows, and flat timing stands in for the first two.
-The locked limits plan 64,000 cells where the specification plans about 32,000 (`lock_cells`),
-and plan no cell count for the pair.
+Open: the pair's sign-off. Three of its items are `tool:` rows, where the command cannot judge the
+pair through the block models: hold at the pair inputs against an ideal port clock, the abutted nets
+that have no wire to extract, and the port buffers inside the blocks. Flat timing stands in for the
+first two. The locked limits plan no cell count for the pair, so its size check has no bar, and they
+plan 64,000 cells for the block where the specification plans about 32,000 (`lock_cells`).
 
 `signoff` is the installed sign-off command, a tool that the project needs. Nothing in this
 repository copies or wraps its checks.
