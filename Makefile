@@ -35,6 +35,7 @@ cases-check:
 
 function:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(PAIR).toml --only design,bench,coverage
 
 flow-ci:
 	$(MAKE) -C flow ci-place CANDIDATES=$(CANDIDATES)
