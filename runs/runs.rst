@@ -11,12 +11,13 @@ Every run below was made from committed files with ``make -C flow`` at 8 threads
 corner unless stated. WNS and TNS are for clk_cf setup, hold is the worst clk_cf hold slack at
 the fast corner, area is the standard-cell area. A run that decided something has a record beside
 this table. From run 06 on, the slacks are the sign-off command's (extracted, every mode and
-corner), and run 07 is ``make signoff`` from a clean checkout, which covers both levels. Run 08
+corner), and run 07 is ``make signoff`` from a clean checkout, which covers both levels. Run 09
+repeats run 07 at the final commit. Run 08
 is the pair's own sign-off, whose slacks are timed with the block models, hold at its worst corner.
 
-===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ================
+===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC         Area mm2   Record
-===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ================
+===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 01   8, 9, 12    synthesis  n/a         n/a         n/a         n/a       n/a         0.61-0.71  r01_size
 02   12          placement  +0.55       0           ideal       n/a       n/a         0.71       r02_place_c12
 03   8           route      +0.42       0           +0.02       0         0           0.717      r03_route_c8
@@ -25,5 +26,6 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 06   8           sign-off   +0.401      0           +0.058      0         0           0.761      r06_clean_flow
 07   8           sign-off   +0.376      0           +0.033      0         0           0.761      r07_make_signoff
 08   8           pair       +1.317      0           -1.625      0         0           0.0073     r08_pair_signoff
-===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ================
+09   8           sign-off   +0.376      0           +0.033      0         0           0.761      r09_make_signoff_final
+===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 

@@ -22,7 +22,9 @@ The RTL is frozen at commit b5f6728, and `rtl/` has not changed since (section 1
 Selenga-CFE Specification). The block's figures below come from run 07, a `make signoff` from a
 clean checkout of commit f0e80a1, whose block flow, RTL and constraints are those of the current
 commit. The pair's come from run 08 at commit 8f0dea6, which added the pair's bridge fix and
-testbench runs. Run records are in `runs/`.
+testbench runs. Run 09 repeated `make signoff` from a clean checkout of e362cbf: the block's
+figures came out the same, and 12 of 13 steps passed, the pair's sign-off ending OPEN. Run records
+are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
