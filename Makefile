@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 PYTHON     ?= python3
-CANDIDATES ?= 8
+CANDIDATES ?= 9
 BLOCK      := selenga_cfe
 PAIR       := selenga_cfe_pair
 BUILD      := build

@@ -5,7 +5,7 @@
 
 # Design
 export DESIGN            = selenga_cfe
-export CANDIDATES       ?= 8
+export CANDIDATES       ?= 9
 export RTL_FILES_LIST   ?= $(FLOW_DIR)/rtl_files.txt
 export CLOCK_GATE_FILE  ?= $(PROJECT_DIR)/rtl/cfe_clock_gate.sv
 export RESULTS_DIR      ?= $(PROJECT_DIR)/build/selenga_cfe

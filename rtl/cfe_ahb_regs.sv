@@ -4,7 +4,7 @@
 // ---------------------------------------------------------------------------
 
 module cfe_ahb_regs #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 9
 ) (
   input  logic        clk,
   // hresetn also enters the clear logic as data

@@ -4,7 +4,7 @@
 // ---------------------------------------------------------------------------
 
 module cfe_vote #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 9
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -4,7 +4,7 @@
 // ---------------------------------------------------------------------------
 
 module selenga_cfe #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 9
 ) (
   input  logic         clk_cf,
   input  logic         hclk,
