@@ -76,6 +76,16 @@ if (core.xMin(), core.yMin(), core.xMax(), core.yMax()) != \
     fail("the core differs from the floorplan's")
 aspect = core.dy() / core.dx()
 print(f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, height/width {aspect:.4f}")
+print(f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um")
+for what, box, key in (("core", core, "CORE_UM"), ("die", die, "DIE_UM")):
+    fixed = [round(float(value) * dbu) for value in config[key].split()]
+    if [box.dx(), box.dy()] != fixed:
+        fail(f"{what} is {box.dx() / dbu:.2f} x {box.dy() / dbu:.2f} um, not the fixed "
+             f"{fixed[0] / dbu:.2f} x {fixed[1] / dbu:.2f} um")
+if (die.xMin(), die.yMin()) != (0, 0) or \
+        core.xMin() - die.xMin() != die.xMax() - core.xMax() or \
+        core.yMin() - die.yMin() != die.yMax() - core.yMax():
+    fail("the core is not centred in the die with the die origin at 0, 0")
 if abs(aspect - float(config["ASPECT_RATIO"])) > 0.01:
     fail(f"core height/width is {aspect:.4f}, not {config['ASPECT_RATIO']}")
 

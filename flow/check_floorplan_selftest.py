@@ -74,6 +74,17 @@ expect_failure("u_state0 rotated", "u_state0.u_macro has orientation R180",
                write("u_state0_rotated.def", bad_text))
 
 # ===========================================================================
+# Die off the fixed outline
+# ===========================================================================
+# A die 48 um wider than the fixed one, as a netlist-derived outline would give.
+match = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text)
+if match is None:
+    sys.exit("selftest: no DIEAREA ( 0 0 ) ( x y ) line in the DEF")
+wider = int(match.group(1)) + 48 * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+bad_text = text.replace(match.group(0), f"DIEAREA ( 0 0 ) ( {wider} {match.group(2)} ) ;")
+expect_failure("a die off the fixed outline", "die is ", write("die_wider.def", bad_text))
+
+# ===========================================================================
 # Scan flop left out of its chain
 # ===========================================================================
 # For a link A -> B -> C the SCD pin of C moves to the Q net of A, and the SCD

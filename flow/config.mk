@@ -34,6 +34,8 @@ export TIEHI_CELL        = sg13g2_tiehi L_HI
 export TIELO_CELL        = sg13g2_tielo L_LO
 
 # Floorplan
+export CORE_UM           = 1741.44 2177.28
+export DIE_UM            = 1761.60 2199.96
 export UTILIZATION       = 0.52
 export ASPECT_RATIO      = 1.25
 export MACRO_HALO        = 40

@@ -64,13 +64,16 @@ site = masters["sg13g2_inv_1"].getSite()
 site_width = um(site.getWidth())
 row_height = um(site.getHeight())
 
-utilization = float(config["UTILIZATION"])
-aspect = float(config["ASPECT_RATIO"])
-core_area = (cell_area + macro_area) / utilization
-width = round(math.sqrt(core_area / aspect) / site_width) * site_width
-height = round(width * aspect / row_height) * row_height
-space_x = math.ceil(float(config["CORE_SPACE"]) / site_width) * site_width
-space_y = math.ceil(float(config["CORE_SPACE"]) / row_height) * row_height
+# The outline was fixed at the first RTL freeze, so later netlists keep the
+# row's floorplan and only their utilization moves.
+width, height = (float(value) for value in config["CORE_UM"].split())
+die_width, die_height = (float(value) for value in config["DIE_UM"].split())
+space_x = (die_width - width) / 2
+space_y = (die_height - height) / 2
+for value, grid, what in ((width, site_width, "core width"), (height, row_height, "core height"),
+                          (space_x, site_width, "west ring"), (space_y, row_height, "south ring")):
+    if abs(value / grid - round(value / grid)) > 1e-6 or value <= 0:
+        sys.exit(f"{what} {value:.3f} um is not a positive multiple of {grid} um")
 
 core = (space_x, space_y, space_x + width, space_y + height)
 die = (0.0, 0.0, width + 2 * space_x, height + 2 * space_y)
