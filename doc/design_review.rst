@@ -90,3 +90,34 @@ S6     Serious   ``hresetn`` falling just before a copy  Staging registers and t
                  reset and old bits in the holding       synchronously from the second
                  register.                               edge after ``hresetn`` falls.
 =====  ========  ======================================  ================================  ======================
+
+3 Review of the First Full Pass
+===============================
+
+The signed-off block at ``CANDIDATES`` = 8 and the pair were read again against the hand-off sheet
+and the plan. The cases below were found, and each was settled as shown. L1 changed the RTL after
+the first freeze, which was then declared again (Selenga-CFE Specification, section 11.1).
+
+=====  ========  ======================================  ================================  ======================
+Case   Severity  Failing case                            Fix                               Covered by
+=====  ========  ======================================  ================================  ======================
+L1     Serious   With the corrected candidate counts of  ``CANDIDATES`` = 9, the smallest  ratios (4:5 applied,
+                 S1, ``CANDIDATES`` = 8 supports 2:3     size that keeps 4:5. The outline  S1 case, 5:7 and 7:9
+                 and 3:4 only, so a 4:5 apply gets       of the first freeze stays, and    ERROR), floorplan
+                 ERROR, while the hand-off sheet lists   utilization at floorplan rises    check, block sign-off
+                 4:5 as the lowest highest ratio.        to 52.36%.
+L2     Minor     The pair's locked limits planned no     700 cells for the pair's own      pair sign-off, size
+                 cell count, so its size check had no    netlist (port buffers, the
+                 bar.                                    blocks being macros).
+L3     Serious   A short final firing followed at once   The reference model follows the   short_final, played
+                 by the next line reads neighbor words   RTL's order of neighbor read and  by limits; model
+                 before they are written, which the      write (fewer than 8 gates, as     tests
+                 model did not follow.                   the exact count showed).
+L4     Minor     Three block mutants and one pair        A directed test or a completed    mutants, run record
+                 mutant were called unobservable on      equivalence proof for each.       of the mutants
+                 reasoning alone.
+L5     Minor     Flat timing of the pair reported only   Flat timing also reports the      flat timing, slow and
+                 port and link paths, while paths        worst setup and hold over every   fast, func and shift
+                 inside a block lose 4 to 6 ps flat.     endpoint and fails on a negative
+                                                         slack.
+=====  ========  ======================================  ================================  ======================

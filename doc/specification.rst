@@ -97,8 +97,9 @@ Code   Ratio  Candidates  c
 4      7:9    15          8192
 =====  =====  ==========  ========
 
-A ratio is supported when its candidate count is at most ``CANDIDATES``. With ``CANDIDATES`` =
-12, codes 0 to 3 are supported, and with 8, codes 0 and 1.
+A ratio is supported when its candidate count is at most ``CANDIDATES``. The hardened block has
+``CANDIDATES`` = 9 and supports codes 0 to 2. With 12, codes 0 to 3 are supported, and with 8,
+codes 0 and 1.
 
 3 IQ Stream and Ensembles
 =========================
@@ -309,9 +310,10 @@ tag, line index bits 1 to 0 (bits 15 to 14). When gate g of a line is decided, w
 with the new field in the newer half and the previous newer field in the older half.
 
 For line l - 1 (or l - 2), the field used is the newer one if its tag matches, else the older one
-if its tag matches. Every read of line l sees the word as the last earlier line left it. After
-a core reset the record is empty, so no field votes until a full line has passed. Random memory
-content at power-up can therefore never reach an output.
+if its tag matches. Every read of line l sees the word as the last earlier line left it, except
+after a short final firing (section 7). After a core reset the record is empty, so no field votes
+until a full line has passed. Random memory content at power-up can therefore never reach an
+output.
 
 6 Results and Output Buffer
 ===========================
@@ -388,10 +390,18 @@ for every idle cycle between the two gates). Words 0 to 2 are never read from th
 registers keep what was written to them. The next read of a word belongs to a later line, at
 least 9 cycles after the write when the earlier line had G >= 16 results.
 
-A final firing of fewer than 9 gates always belongs to an invalid ensemble. When the next line
-follows it at once, that line can read words of the short line before they are written, and so
-may see the field of an older line where section 5.4 would give the short line's field. The two
-differ only when the line tags alias, and the reference model does not follow this case.
+A read of the macro or of a shadow register returns the word as the writes of earlier cycles
+left it, and the word of gate g is written 4 cycles after gate g enters the vote. Words 0 and 1
+are read as gate 0 enters and word 2 as gate 1 enters. The older field that is written is the
+newer field of the word as the line read it, not as the memory holds it at the write.
+
+A line that follows a final firing of fewer than 8 gates can therefore read words of that short
+line before they are written. Let k be the number of results of the short line and i the number
+of idle cycles between them and the next line. The next line sees the short line's word 0 only
+when k + i is at least 5, words 1 and 2 when it is at least 6, and words 3 and above when it is
+at least 8. Otherwise it sees the field that an earlier line left, uses it in place of the field
+of section 5.4 and keeps it in the older half. For a next line l, the results can differ from
+those of section 5.4 only when the tag of the short line equals that of line l - 1 or l - 2.
 
 8 Configuration Transfer
 ========================
@@ -534,24 +544,33 @@ The six macros take 1.358 mm2. Two macros side by side take 1,371 um of the widt
 shared by two side margins and a central channel of at least 60, 60 and 120 um, with halos of at
 least 40 um around every macro.
 
-The RTL is frozen at commit b5f6728 with ``CANDIDATES`` = 8. The frozen outline below follows from
-its netlist after scan replacement (0.6133 mm2 of standard cells, 5,630 scan flip-flops) and the
-macros, and it is fixed from here on.
+The RTL was first frozen at commit b5f6728 with ``CANDIDATES`` = 8. The outline follows from
+that netlist after scan replacement and the macros, and it is fixed from then on.
 
-==================================  ==========================
-Quantity                            Frozen value
-==================================  ==========================
-Standard cells after scan           613,264 um2
-Macros                              1,357,969 um2
-Utilization at floorplan            51.99%
-Core (w x h)                        1,741.44 x 2,177.28 um
-Core height over width              1.2503
-Die (w x h)                         1,761.60 x 2,199.96 um
-die_area_um2                        3,875,450
-Side margins (west and east)        123.36 um
-Central channel                     123.74 um
-North margin                        60.48 um
-==================================  ==========================
+The RTL was frozen again at commit d291d5e with ``CANDIDATES`` = 9. With the candidate counts of
+section 2.3, 8 supports 2:3 and 3:4 only, while the hand-off sheet lists 4:5 as the lowest highest
+ratio over the accepted range, and case S1 of the plan review keeps it. 9 is the size nearest the
+planned 32,000 cells that keeps 4:5. The outline did not move, so the row's floorplan and the macro
+origins of section 11.2 stay as they were. The flow takes the core and the die as fixed settings,
+and the added cells raise the utilization at floorplan from 52% to 52.36%.
+
+The table gives the outline and both netlists after scan replacement.
+
+==================================  ===========================  ===========================
+Quantity                            First freeze, 8 candidates   Second freeze, 9 candidates
+==================================  ===========================  ===========================
+Standard cells after scan           613,264 um2                  627,251 um2
+Scan flip-flops                     5,630                        5,731
+Macros                              1,357,969 um2                1,357,969 um2
+Utilization at floorplan            51.99%                       52.36%
+Core (w x h)                        1,741.44 x 2,177.28 um       same
+Core height over width              1.2503                       same
+Die (w x h)                         1,761.60 x 2,199.96 um       same
+die_area_um2                        3,875,450                    same
+Side margins (west and east)        123.36 um                    same
+Central channel                     123.74 um                    same
+North margin                        60.48 um                     same
+==================================  ===========================  ===========================
 
 The die adds a ring of 10.08 um on the west and east and 11.34 um on the south and north to the
 core, so that the supply straps end inside the outline.
@@ -576,7 +595,7 @@ sits against ``u_neighbor``. The output stage, the IQ input registers, the AHB r
 crossings sit along the south edge. The IQ pipeline runs north and the final sums run south in
 the central channel.
 
-The frozen outline gives these macro origins (lower left corner, in um from the die origin).
+The fixed outline gives these macro origins (lower left corner, in um from the die origin).
 
 ==============  ==================  ===========
 Instance        Origin (x, y)       Orientation

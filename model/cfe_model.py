@@ -19,6 +19,7 @@ STATE_WORDS      = 1024
 NEIGHBOR_WORDS   = 512
 ACTIVATION_GUARD = 64
 MARKER_COUNT_MAX = 65535
+NEIGHBOR_WRITE   = 4
 
 # wrap counts (k1, k2) of candidate j, shared by every ratio
 WRAP_COUNTS = (
@@ -258,7 +259,9 @@ class CfeModel:
         self.vote_generation = None
         self.history = []
         self.run = None
-        self.saved_words = {}
+        self.window = {}
+        self.neighbor_writes = []
+        self.vote_cycle = None
 
     @property
     def configured(self):
@@ -320,7 +323,7 @@ class CfeModel:
             self.state_memory[address] = pack_state(sample_iq, r0, r1, r2)
             return []
 
-        return [self._result(firing, line, gate, r0, r1, r2)]
+        return [self._result(firing, line, gate, r0, r1, r2, cycle)]
 
     def _start_firing(self, cycle, key):
         # The ended firing is checked before the new one is counted, so that
@@ -346,7 +349,7 @@ class CfeModel:
         self.open[slot] = not last
         self.firing = Firing(key, slot, index, sequence_error, config, self.generation)
 
-    def _result(self, firing, line, gate, r0, r1, r2):
+    def _result(self, firing, line, gate, r0, r1, r2, cycle):
         config = firing.config
         railed = any(v in (LAG_HIGH, LAG_LOW) for v in r1 + r2) or r0 == R0_RAIL
         invalid = railed or firing.sequence_error
@@ -355,22 +358,45 @@ class CfeModel:
         candidates = unfold(cordic_angle(*r1), cordic_angle(*r2), config.ratio)
         vote = not invalid and not below
 
-        decided = self._vote(firing, line, gate, candidates, vote)
+        decided = self._vote(firing, line, gate, candidates, vote, cycle)
         velocity = 0 if below or firing.sequence_error else decided
         word = result_word(velocity, power, gate == 0, below, invalid)
         self.sequence_error |= firing.sequence_error
         self.log.append(Result(word, line, gate, gate == config.gates - 1, firing.sequence_error))
         return word
 
-    def _vote(self, firing, line, gate, candidates, vote):
+    def _read_neighbors(self, cycle, gate):
+        # A cycle count that goes back is taken as a new stream after a pause
+        if self.vote_cycle is not None and cycle <= self.vote_cycle:
+            self._commit_neighbors(None)
+        self.vote_cycle = cycle
+        self._commit_neighbors(cycle)
+
+        # Gate g reads word g + 3 as it enters. Words 0 to 2 come from shadow
+        # registers, which keep the last write as the memory does.
+        if gate == 0:
+            self.window = {}
+            indices = (0, 1, 3)
+        elif gate == 1:
+            indices = (2, 4)
+        else:
+            indices = (gate + 3,)
+        for index in indices:
+            self.window[index] = self.neighbor_memory[index % NEIGHBOR_WORDS]
+
+    def _commit_neighbors(self, cycle):
+        # a read sees the writes of earlier cycles only
+        while self.neighbor_writes and (cycle is None or self.neighbor_writes[0][0] < cycle):
+            _, index, word = self.neighbor_writes.pop(0)
+            self.neighbor_memory[index] = word
+
+    def _vote(self, firing, line, gate, candidates, vote, cycle):
         config = firing.config
         if firing.generation != self.vote_generation:
             self.record = []
             self.vote_generation = firing.generation
 
-        # previous lines see the words as they were before this line wrote them
-        if gate == 0:
-            self.saved_words = {}
+        self._read_neighbors(cycle, gate)
         neighbors = []
         for back in (1, 2):
             earlier = line - back
@@ -378,8 +404,7 @@ class CfeModel:
                 continue
             for index in (gate - 1, gate, gate + 1):
                 if 0 <= index < config.gates:
-                    word = self.saved_words.get(index, self.neighbor_memory[index])
-                    field = tagged_field(word, earlier)
+                    field = tagged_field(self.window[index], earlier)
                     if field is not None and field >> 13 & 1:
                         neighbors.append(wrap(field, 13))
         for back in (2, 3):
@@ -391,10 +416,10 @@ class CfeModel:
         winner = vote_select(candidates, neighbors, config.tolerance, config.weight)
         decided = candidates[winner][0]
 
-        # neighbor memory and result sequence
-        old = self.neighbor_memory[gate]
-        self.saved_words.setdefault(gate, old)
-        self.neighbor_memory[gate] = (old & 0xFFFF) << 16 | neighbor_field(decided, vote, line)
+        # The older half is the newer field of the word as this line read it,
+        # not as the memory holds it when the write lands.
+        word = (self.window[gate] & 0xFFFF) << 16 | neighbor_field(decided, vote, line)
+        self.neighbor_writes.append((cycle + NEIGHBOR_WRITE, gate, word))
         self.history = self.history[-2:] + [(line, gate, decided, vote)]
 
         # complete-line record

@@ -588,6 +588,33 @@ def test_neighbor_memory_fields():
     assert model.record == [2, 1]
 
 
+def test_line_after_short_final_reads_before_writes():
+    config = Config(ratio=1, ensemble=3, gates=16, lines=2)
+
+    def signal(line, gate):
+        return ensemble_samples((-0.5 if line == 5 else 0.2) * math.pi, 1, 3)
+
+    # (final gates of line 5, idle cycles before line 2, words read before line 5 wrote them)
+    for gates, idle, early in ((4, 0, {0, 1, 2, 3}), (5, 0, {1, 2, 3, 4}), (7, 0, {3, 4, 5, 6}),
+                               (8, 0, set()), (7, 1, set())):
+        stream = group_stream(config, [0, 1], signal)
+        group = group_stream(config, [5, 2], signal)
+        final = group[-32:]
+        stream += group[:-32] + final[:gates] + [None] * idle + final[16:]
+        stream += [None] * 50 + group_stream(config, [3, 4], signal)[:65]
+        model = CfeModel()
+        model.deliver(config)
+        run(model, stream)
+
+        # Line 3 has just entered the vote, so every write of line 2 has landed.
+        # Its older field is the newer one of the word as line 2 read it.
+        for gate in range(16):
+            older = model.neighbor_memory[gate] >> 16
+            assert older >> 14 == 1
+            expected = -0.5 if gate < gates and gate not in early else 0.2
+            assert abs(wrap(older, 13) - expected * 4096) <= 8, (gates, idle, gate)
+
+
 def test_generation_change_clears_record():
     config = Config(ratio=3, ensemble=8, gates=16, lines=1, tolerance=200, weight=200)
     signal = noisy_signal(3, 9)

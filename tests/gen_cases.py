@@ -29,6 +29,7 @@ PART_B_START = 1_000_000
 CYCLE_BUDGET = 300_000
 APPLY_GROUP_MIN = 400
 RELOAD_FILLER = 60
+SHORT_LINES = 100
 
 # ---------------------------------------------------------------------------
 # Signal synthesis
@@ -162,6 +163,20 @@ SATURATING = {
 
 # Lag phases (a1, a2) that lane 4 of ratio 3:4 fits exactly, velocity -2112
 BACKGROUND_ANGLES = (928, -128)
+
+
+class Split:
+    """One scene for the lines from first on, another below them."""
+
+    def __init__(self, below, above, first):
+        self.config = below.config
+        self.below = below
+        self.above = above
+        self.first = first
+
+    def samples(self, line, gate):
+        scene = self.above if line >= self.first else self.below
+        return scene.samples(line, gate)
 
 
 class Table:
@@ -409,6 +424,7 @@ class Case:
         self.switch_index = None
         self.probes = {}
         self.sensitive_starts = []
+        self.write_order = False
 
 
 # ---------------------------------------------------------------------------
@@ -838,11 +854,51 @@ def case_vote_edges():
     return case
 
 
+def case_short_final():
+    config = Config(ratio=1, ensemble=3, gates=16, lines=2, threshold=20, tolerance=300,
+                    weight=255)
+    steady = Scene(318, config, centre=0.3, span=0.3, noisy=0.5, weak=0.0, outlier=0.0)
+    opposite = Scene(319, config, centre=-0.6, span=0.1, noisy=0.0, weak=0.0, outlier=0.0)
+    scene = Split(steady, opposite, SHORT_LINES)
+    case = Case("short_final", config, [])
+    case.write_order = True
+    case.part_a.group(scene, [0, 1])
+
+    # (final gates of the short line, idle cycles after it, line whose tag it takes)
+    blocks = ((4, 0, 1), (7, 0, 1), (8, 0, 1), (7, 1, 1), (5, 0, 2))
+    text = []
+    line = 2
+    for gates, idle, back in blocks:
+        short = SHORT_LINES + (line - back) % 4
+        case.part_a.group(scene, [short, line],
+                          skip={(config.ensemble - 1, short, gate)
+                                for gate in range(gates, config.gates)})
+        if idle:
+            case.part_a.entries[-config.gates:-config.gates] = [(False, None)] * idle
+        case.part_a.group(scene, [line + 1, line + 2])
+        gap = f", {idle} idle cycle before line {line}" if idle else ""
+        text.append(f"  line {short}: {gates} final gates, tag of line {line - back}{gap}")
+        line += 3
+
+    case.description = [
+        "short_final: ratio 3:4, N = 3, G = 16, L = 2. Lines 0 and 1, then five blocks of",
+        "three groups: a line from 100 on whose final firing is cut short, followed by the",
+        "final firing of line l, then lines l + 1 and l + 2. The short line's tag is that of",
+        "line l - 1 or l - 2 and its velocity is far from theirs. With 4, 5 or 7 final gates",
+        "and no idle cycle, line l reads some neighbor words before the short line has",
+        "written them. The blocks with 8 gates, and with 7 gates and one idle cycle, read",
+        "them one cycle after the write. Lines below 100 have noisy gates, so that the vote",
+        "decides many of them. No action marker.",
+        *text,
+    ]
+    return case
+
+
 def build_cases():
     return [case_workload(), *(case_ratio(code) for code in range(5)), case_limits_lines(),
             case_limits_gates(), case_apply_b2b(), case_apply_b2b_l2(), case_saturate(),
             case_reset_midline(), case_reset_realign(), case_flush_restart(), case_mixed(),
-            case_sequence_mix(), case_vote_edges(), case_reset_reload()]
+            case_sequence_mix(), case_vote_edges(), case_reset_reload(), case_short_final()]
 
 
 # ---------------------------------------------------------------------------
@@ -921,6 +977,17 @@ def with_extra_activation(case, offset):
     return words_of(model.log[count_a:])
 
 
+def with_neighbor_write(case, cycles):
+    """Results when a neighbor word is written the given number of cycles
+    after its gate enters the vote."""
+    saved = cfe_model.NEIGHBOR_WRITE
+    cfe_model.NEIGHBOR_WRITE = cycles
+    try:
+        return words_of(simulate(case, case.part_a.entries, None)[0])
+    finally:
+        cfe_model.NEIGHBOR_WRITE = saved
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder of the cases")
@@ -969,6 +1036,14 @@ def main():
         # directed vote gates keep their purpose
         if case.probes:
             check_probes(case)
+
+        # Writes that land at once, as if no line could overtake them, and one
+        # cycle earlier or later must each change a result
+        if case.write_order:
+            for cycles in (-(1 << 40), cfe_model.NEIGHBOR_WRITE - 1, cfe_model.NEIGHBOR_WRITE + 1):
+                if with_neighbor_write(case, cycles) == words_of(expected_a):
+                    raise SystemExit(f"{case.name}: neighbor writes {cycles} cycles after the "
+                                     "vote entry change no result")
 
         # a second activation of the same set at these line starts must show
         for offset in case.sensitive_starts:
