@@ -10,7 +10,7 @@ PAIR       := selenga_cfe_pair
 BUILD      := build
 
 .PHONY: ci test model-test cases cases-check function flow-ci early check-floorplan \
-        synth place pair-synth signoff clean
+        synth place pair-synth views signoff clean
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -61,6 +61,10 @@ place:
 
 pair-synth:
 	$(MAKE) -C flow/pair synth
+
+# Hand-off views of the routed block, with the file-set and Liberty checks
+views:
+	$(MAKE) -C flow/views all check-views check-views-selftest check-liberty
 
 # Both levels from RTL to GDS, then sign-off and the own checks. Every step
 # runs whose inputs were built, and the summary lists those that failed.

@@ -29,18 +29,21 @@ PYTHON   ?= python3
 V        := $(VIEWS_RESULTS)
 S        := $(VIEWS_SCRATCH)
 
-CORNERS   := slow typ fast
+CORNERS     := slow typ fast
 CORNER_slow := $(SLOW_CORNER)
 CORNER_typ  := $(TYP_CORNER)
 CORNER_fast := $(FAST_CORNER)
-LIBS      := $(foreach corner,$(CORNERS),$(V)/$(DESIGN)_$(CORNER_$(corner)).lib)
-PREPARED  := $(S)/$(DESIGN).odb
+LIBS        := $(foreach corner,$(CORNERS),$(V)/$(DESIGN)_$(CORNER_$(corner)).lib)
+SPEFS       := $(foreach corner,$(CORNERS),$(V)/$(DESIGN)_$(CORNER_$(corner)).spef)
+SDCS        := $(V)/$(DESIGN).sdc $(V)/$(DESIGN)_func.sdc $(V)/$(DESIGN)_shift.sdc
+VIEW_SET    := $(V)/$(DESIGN).gds $(V)/$(DESIGN).lef $(V)/$(DESIGN).v $(LIBS) $(SPEFS) $(SDCS) \
+               $(V)/$(DESIGN)_pins.txt
+PREPARED    := $(S)/$(DESIGN).odb
 
-.PHONY: all lef liberty netlist check-liberty check-liberty-selftest clean
+.PHONY: all lef liberty netlist check-views check-views-selftest check-liberty check-liberty-selftest clean
 .DELETE_ON_ERROR:
 
-all: $(V)/$(DESIGN).lef $(V)/$(DESIGN).v $(LIBS) $(V)/$(DESIGN).sdc $(V)/$(DESIGN).gds \
-     $(V)/$(DESIGN)_pins.txt
+all: $(VIEW_SET)
 lef:     $(V)/$(DESIGN).lef
 netlist: $(V)/$(DESIGN).v
 liberty: $(LIBS)
@@ -75,11 +78,19 @@ $(V)/$(DESIGN).gds: $(BLOCK_GDS) | $(V)
 $(V)/$(DESIGN).sdc: $(VIEW_SDC) | $(V)
 	cp $(VIEW_SDC) $@
 
+$(V)/$(DESIGN)_func.sdc: $(SDC_FUNC) | $(V)
+	cp $(SDC_FUNC) $@
+
+$(V)/$(DESIGN)_shift.sdc: $(SDC_SHIFT) | $(V)
+	cp $(SDC_SHIFT) $@
+
 # ===========================================================================
 # Timing views, one session a corner
 # ===========================================================================
+# Each session reads the cell and SRAM libraries of its own corner alone, so
+# that no model is timed with the delays of another corner.
 define corner_rule
-$(V)/$(DESIGN)_$(CORNER_$(1)).lib: $(PREPARED) $(VIEW_SDC) $(VIEWS_DIR)/timing.tcl
+$(V)/$(DESIGN)_$(CORNER_$(1)).lib $(V)/$(DESIGN)_$(CORNER_$(1)).spef &: $(PREPARED) $(VIEW_SDC) $(VIEWS_DIR)/timing.tcl
 	CORNER=$(1) $(OPENROAD) $(VIEWS_DIR)/timing.tcl > $(S)/logs/timing_$(1).log 2>&1 || \
 	  (tail -20 $(S)/logs/timing_$(1).log; exit 1)
 endef
@@ -88,11 +99,19 @@ $(foreach corner,$(CORNERS),$(eval $(call corner_rule,$(corner))))
 # ===========================================================================
 # Checks
 # ===========================================================================
-check-liberty: $(LIBS) $(V)/$(DESIGN).v $(VIEWS_DIR)/check_liberty.py $(VIEWS_DIR)/block_arcs.tcl
-	$(PYTHON) $(VIEWS_DIR)/check_liberty.py --corners $(CORNERS) --report-dir $(V)
+check-views: $(VIEW_SET) $(VIEWS_DIR)/check_views.py
+	$(PYTHON) $(VIEWS_DIR)/check_views.py $(V)
+
+# The set with each file removed in turn, one emptied and one model of the
+# wrong corner must fail the check
+check-views-selftest: $(VIEW_SET) $(VIEWS_DIR)/check_views.py
+	$(PYTHON) $(VIEWS_DIR)/check_views.py $(V) --selftest $(S)/views_selftest
+
+check-liberty: $(LIBS) $(SPEFS) $(V)/$(DESIGN).v $(VIEWS_DIR)/check_liberty.py $(VIEWS_DIR)/block_arcs.tcl
+	$(PYTHON) $(VIEWS_DIR)/check_liberty.py --corners $(CORNERS) --report-dir $(S)/liberty
 
 # One setup arc of the slow model moved by 150 ps must fail the check
-check-liberty-selftest: $(LIBS) $(V)/$(DESIGN).v $(VIEWS_DIR)/check_liberty.py $(VIEWS_DIR)/block_arcs.tcl
+check-liberty-selftest: $(LIBS) $(SPEFS) $(V)/$(DESIGN).v $(VIEWS_DIR)/check_liberty.py $(VIEWS_DIR)/block_arcs.tcl
 	$(PYTHON) $(VIEWS_DIR)/check_liberty.py --selftest --report-dir $(S)/selftest
 
 clean:

@@ -100,6 +100,7 @@ sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 kit 
 | `make ci` | The test command: model tests, case regeneration check, four-state check, `signoff --only lock,design,bench,coverage,mutants` on the block and `--only design,bench,coverage` on the pair, the flow through placement with its checks, `signoff --early` on both levels, the floorplan and scan check, the IR feed point check |
 | `make place` | Synthesis to detailed placement of `selenga_cfe` (databases in `build/selenga_cfe/`) |
 | `make cases` | Regenerates `tests/cases/` from the model |
+| `make views` | The hand-off views of the routed block in `build/selenga_cfe_views/` (GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of the models and of the modes func and shift, the pin-order file), the check that every file of the set is present and complete with its selftest, and the Liberty check at the three corners |
 | `make signoff` | Both levels from RTL to GDS, the views of the block, the whole sign-off run of each level and every own check, with a summary of the steps in `build/signoff_steps/summary.txt` |
 
 `build/` is a work folder and is never committed.
