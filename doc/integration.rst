@@ -1,0 +1,432 @@
+..  ---------------------------------------------------------------------------
+..  integration.rst
+..  Integration of the selenga_cfe macro into the chip
+..  ---------------------------------------------------------------------------
+
+=============================
+Selenga-CFE Integration Notes
+=============================
+
+1 Design
+========
+
+``selenga_cfe`` is a hard macro on IHP SG13G2 with its own clock trees, scan chains and power
+grid up to TopMetal1. The chip places it with its pass-through bus on the west and east edges,
+feeds it from its TopMetal2 grid and abuts up to four copies in one row, so that the B-mode bus
+runs through the row with no routing between the copies. The function and the ports are those of
+the Selenga-CFE Specification and the Selenga-CFE Interface.
+
+Every figure below names the run that made it. The figures come from run 09, a ``make signoff``
+from a clean checkout with ``CANDIDATES`` = 8, and from the views that its block flow produced.
+The netlist of the second RTL freeze, with ``CANDIDATES`` = 9 (Selenga-CFE Specification,
+section 11.1), has not been signed off yet. Its figures will replace those marked run 09, while
+the outline, the pins and the grid stay as they are.
+
+2 Hand-off Views
+================
+
+``make views`` builds the views from the routed block into ``build/selenga_cfe_views/``, checks
+that every file of the set is present and complete, and checks every boundary arc of the three
+Liberty models against the routed block at its corner. Each model and its SPEF are written in a
+session that reads the libraries of its own corner alone.
+
+The set contains these files.
+
+=====================================  ===================================================
+File                                   Contents
+=====================================  ===================================================
+``selenga_cfe.gds``                    Layout of the routed block
+``selenga_cfe.lef``                    Abstract with pins and obstructions
+``selenga_cfe.v``                      Final netlist, without fill cells
+``selenga_cfe_slow_1p08V_125C.lib``    Timing model at slow (1.08 V, 125 C)
+``selenga_cfe_typ_1p20V_25C.lib``      Timing model at typical (1.20 V, 25 C)
+``selenga_cfe_fast_1p32V_m40C.lib``    Timing model at fast (1.32 V, -40 C)
+``selenga_cfe_slow_1p08V_125C.spef``   Parasitics of the netlist at slow
+``selenga_cfe_typ_1p20V_25C.spef``     Parasitics of the netlist at typical
+``selenga_cfe_fast_1p32V_m40C.spef``   Parasitics of the netlist at fast
+``selenga_cfe.sdc``                    Constraints under which the models were written
+``selenga_cfe_func.sdc``               Constraints of the functional mode
+``selenga_cfe_shift.sdc``              Constraints of the scan shift mode
+``selenga_cfe_pins.txt``               Pin-order file (section 3.3)
+=====================================  ===================================================
+
+The Liberty check requires every arc within 100 ps of the routed block. Its largest differences
+are given in the table.
+
+==========  ==========================  =============================
+Corner      Largest difference          Run
+==========  ==========================  =============================
+slow        57.5 ps (clock to output)   run 09
+typical     45.5 ps (clock to output)   run 09
+fast        35.7 ps (clock to output)   run 09 (estimate, section 11)
+==========  ==========================  =============================
+
+The mode constraints take their port budgets from the mean clock arrival of the block's own
+layout, which they compute with the procedures of the sign-off command (section 6.1). The chip
+reads the models with ``selenga_cfe.sdc`` or with its own constraints.
+
+3 Outline and Pins
+==================
+
+3.1 Outline
+-----------
+
+The outline has been fixed since the first RTL freeze. The core is centred in the die with its
+origin at the die's lower left corner.
+
+==========================  =========================  ===================================
+Quantity                    Value                      Run
+==========================  =========================  ===================================
+Die (w x h)                 1,761.60 x 2,199.96 um     fixed at the first freeze, run 09
+Core (w x h)                1,741.44 x 2,177.28 um     fixed at the first freeze, run 09
+Ring, west and east         10.08 um                   fixed at the first freeze, run 09
+Ring, south and north       11.34 um                   fixed at the first freeze, run 09
+Utilization, routed         55.9%                      run 09
+==========================  =========================  ===================================
+
+3.2 Pin sides
+-------------
+
+The pass-through bus is on the west and east edges, every other signal pin is on the south edge,
+and the north edge has no pins. The supply pins are straps over the whole block (section 7.1).
+
+=======  =====  =========  ======================  ================================================
+Edge     Pins   Layer      Offsets (um)            Contents
+=======  =====  =========  ======================  ================================================
+West     137    Metal5     1,183.98 to 1,355.34    ``bm_in_data``, ``bm_in_tag``, ``bm_in_valid``
+East     137    Metal5     1,183.98 to 1,355.34    ``bm_out_data``, ``bm_out_tag``, ``bm_out_valid``
+South    179    Metal4     604.64 to 1,026.40      AHB, IQ, clocks and resets, results, scan
+North    none
+=======  =====  =========  ======================  ================================================
+
+The pins are those of run 09, and the pin rules are fixed settings of the block flow.
+
+On the south edge the groups run from west to east in the order AHB, IQ, ``hresetn``,
+``hclk``, ``clk_cf``, ``rst_cf_n``, results and scan, at a pitch of 1.92 um with 20 um between
+groups. ``clk_cf`` sits at 880.80 um, the middle of the edge. Every signal pin is 0.20 um wide and
+1.0 um long.
+
+3.3 Pin-order file
+------------------
+
+``selenga_cfe_pins.txt`` lists every pin with its edge, its order along the edge, its layer, the
+offset of its centre and its width. Offsets count from the die's lower left corner, along y on
+the west and east edges and along x on the south edge and for the supply straps. The file is
+generated from the routed database and is the reference for the chip's pin planning.
+
+4 Pass-through and Abutment
+===========================
+
+4.1 Twin rule
+-------------
+
+Every ``bm_out`` pin lies at exactly the offset and on the layer of its ``bm_in`` twin. The 137
+pairs are on Metal5 at a pitch of 1.26 um (three Metal5 tracks), from ``bm_in_data[0]`` at
+1,183.98 um to ``bm_in_valid`` at 1,355.34 um, in the order data, tag, valid. The pins lie at the
+height of macro row 2, where the bus crosses the block on a band of Metal5 that the power grid
+leaves free.
+
+4.2 A row of four
+-----------------
+
+Copies of the block are placed at a horizontal pitch of 1,761.60 um, the die width, with the same
+y and orientation R0, so that each east edge touches the next west edge and every ``bm_out`` pin
+meets its ``bm_in`` twin with no added wire. Each copy registers the bus in two ``clk_cf`` stages,
+the first in its west margin and the second in its east margin, and a beat leaves each copy
+exactly two cycles after it enters. Four copies therefore take 8 cycles from the first
+``bm_in`` to the last ``bm_out``. The chip drives the first ``bm_in`` and takes the last
+``bm_out`` with the budgets of section 6.1.
+
+The path across each seam runs from stage 2 of one copy to stage 1 of the next. The pair
+(``selenga_cfe_pair``) times it flat, with both routed netlists and their parasitics, and with
+its own clock tree driving both copies.
+
+==================  ===========  ===========  ========
+Link across a seam  Setup (ns)   Hold (ns)    Run
+==================  ===========  ===========  ========
+slow                +7.268       +0.978       run 09
+fast                +8.708       +0.312       run 09 (estimate, section 11)
+==================  ===========  ===========  ========
+
+All 137 bits of the pair are joined by abutment with no added routing, and the pair's DRC
+passed with the two copies touching (run 09), so abutted copies need no gap between them.
+
+5 Clocks
+========
+
+5.1 Insertion delay and skew
+----------------------------
+
+``clk_cf`` enters at the middle of the south edge and ``hclk`` beside it. The table gives the
+latest arrival (insertion delay), the earliest arrival and the skew from each clock pin to its
+sinks on the final database. The ``clk_cf`` sinks include the twelve SRAM clock pins. The
+Selenga-CFE Specification, section 12, limits ``clk_cf`` to 2.7 ns of insertion delay and 0.6 ns
+of skew at slow.
+
+=========  =========  ======  ================  ==============  =========  =============================
+Clock      Corner     Sinks   Insertion (ns)    Earliest (ns)   Skew (ns)  Run
+=========  =========  ======  ================  ==============  =========  =============================
+clk_cf     slow       5,457   2.192             1.728           0.464      run 09
+clk_cf     typical    5,457   1.417             1.103           0.314      run 09
+clk_cf     fast       5,457   0.949             0.734           0.215      run 09 (estimate, section 11)
+hclk       slow       197     1.059             0.879           0.180      run 09
+hclk       typical    197     0.653             0.537           0.116      run 09
+hclk       fast       197     0.418             0.344           0.074      run 09 (estimate, section 11)
+=========  =========  ======  ================  ==============  =========  =============================
+
+The Liberty models carry the same trees as minimum and maximum clock-tree arcs on ``clk_cf`` and
+``hclk``, which the chip's clock tree can balance against.
+
+5.2 Balancing the row
+---------------------
+
+Every copy in a row must see ``clk_cf`` at its pin at nearly the same time. A copy whose clock
+arrives later than its western neighbour's takes the difference from the hold margin of the seam,
+and one whose clock arrives earlier takes it from the setup margin. The skew of ``clk_cf`` between
+the pins of neighbouring copies must stay well below the fast hold margin of the seam in section
+4.2, which already includes the skew of the pair's own tree. ``hclk`` serves only the AHB slave
+and the ``hclk`` side of the crossings in each copy, and has no path between copies.
+
+6 Port Timing
+=============
+
+6.1 Budgets and their reference
+-------------------------------
+
+The block meets the budgets of the Selenga-CFE Specification, section 13. An input budget is
+the latest arrival of the input, and an output budget the time that the chip needs after the
+output, both counted from the mean arrival of the clock at the block's registers. The minimum input and output delay
+is 0 in every case.
+
+=========================  =================  ==================  ======================
+Port group                 Clock              Input (ns)          Output (ns)
+=========================  =================  ==================  ======================
+``bm_*``                   ``clk_cf``         4.0                 4.0
+``iq_*``                   ``clk_cf``         5.5                 none
+``res_*``                  ``clk_cf``         5.0                 5.0
+``ahb_*``, ``hresetn``     ``hclk``           9.0                 9.0
+``scan_*``, func           own clock          50% of the period   50% of the period
+every port, shift          own clock          10.0                10.0
+=========================  =================  ==================  ======================
+
+``rst_cf_n`` is bounded by a maximum delay of 10 ns from its pin instead of a budget, and has no
+hold check. The reference arrivals that the sign-off run measured on the block are given in the
+table.
+
+=========  =============  ==============  =============================
+Corner     clk_cf (ns)    hclk (ns)       Run
+=========  =============  ==============  =============================
+slow       1.858          0.925           run 09
+typical    1.180          0.567           run 09
+fast       0.793          0.363           run 09 (estimate, section 11)
+=========  =============  ==============  =============================
+
+6.2 Input hold at the models
+----------------------------
+
+The Liberty models count every arc from the block's own pins. Their hold arcs ask the data at an
+input to stay stable for the time below after the clock edge at the block's clock pin, because
+the capture registers see the edge only after the clock tree. The chip must give each input at
+least this hold, for example by timing its drivers against the block's clock arrival or by delay
+cells. The table gives the largest hold arc of each port group.
+
+======================  ===========  ===========  ===========  ==============================
+Port group              Slow (ns)    Typ (ns)     Fast (ns)    Run
+======================  ===========  ===========  ===========  ==============================
+``scan_in``             1.191        0.787        0.537        run 09, fast an estimate
+``res_ready``           1.156        0.748        0.503        run 09, fast an estimate
+``scan_en``             1.019        0.656        0.448        run 09, fast an estimate
+``bm_in_*``             0.881        0.601        0.415        run 09, fast an estimate
+``iq_*``                0.852        0.550        0.365        run 09, fast an estimate
+``scan_mode``           0.538        0.386        0.279        run 09, fast an estimate
+AHB inputs              0.480        0.289        0.189        run 09, fast an estimate
+``hresetn``             0.430        0.271        0.174        run 09, fast an estimate
+======================  ===========  ===========  ===========  ==============================
+
+The pair shows what happens when this hold is left out. It has no registers of its own, so its
+input budgets count from the ideal clock at its ports, and the sign-off run reads hold at its
+inputs against the block models as -1.62 ns at slow, -1.08 ns at typical and -0.75 ns at fast
+(an estimate), worst at ``scan_in[7]`` of the west copy (run 09, the same as run 08). Flat timing
+of the pair against the blocks' registers met hold at every port, by 0.253 ns at slow and
+0.071 ns at fast (an estimate), both at the AHB inputs (run 09).
+
+7 Power
+=======
+
+7.1 Pins, straps and layers
+---------------------------
+
+The block has one supply, VDD and VSS, with no separate SRAM supply. Its grid is built in these
+layers:
+
+- Metal1 rails, 0.44 um, along every standard-cell row,
+- Metal5 stripes, 1.8 um at a 15 um pitch, over every macro, crossing its Metal4 supply pins,
+  with a band over row 2 left free for the pass-through bus,
+- TopMetal1 straps, 2.2 um wide and running north to south over the whole block, which are the
+  supply pins.
+
+The TopMetal1 straps alternate between the nets. Each net has 44 straps at a pitch of 39.36 um,
+the first VSS strap centred at x = 23.68 um and the first VDD strap at x = 43.36 um, each
+running from y = 11.12 um to y = 2,188.84 um. The block has no shape on TopMetal2.
+
+7.2 Chip grid and feed points
+-----------------------------
+
+The block expects the chip to feed it through horizontal TopMetal2 straps over the block, 10 um
+wide at a pitch of 60 um, as the pair draws them. In block coordinates the VSS straps are centred
+at y = 10.5 um and the VDD straps at y = 40.5 um, plus multiples of 60 um. Every crossing where a
+TopMetal1 strap of a net lies wholly under a TopMetal2 strap of the same net is a feed point,
+which gives 1,584 feed points on each net. The static IR analysis of the block feeds it at exactly
+these points. They are listed in the generated power section of the block's sign-off
+configuration, which ``make signoff`` checks against the routed grid.
+
+A chip grid at another pitch or offset moves the feed points, and the block's IR figures then no
+longer apply until the section is regenerated and the analysis repeated.
+
+7.3 IR-drop budget
+------------------
+
+The static IR drop is limited to 3% of the supply per rail, shared as 2.5% inside the block and
+0.5% in the chip grid above it. The table gives the shares and the drops measured at 1.2 V.
+
+===========================  ========  ==================  ==================  ========
+Part                         Limit     Worst drop, VDD     Worst drop, VSS     Run
+===========================  ========  ==================  ==================  ========
+Block, fed at its points     2.5%      0.124% (1.48 mV)    0.110% (1.32 mV)    run 09
+Pair grid above the blocks   0.5%      0.024% (0.29 mV)    0.027% (0.32 mV)    run 09
+===========================  ========  ==================  ==================  ========
+
+The block draws 57.6 mW on the sign-off workload (run 09). The pair's analysis counts each copy at
+the power of its own run.
+
+7.4 TopMetal2 rules
+-------------------
+
+Two rules of the kit shape the chip grid over the block:
+
+- TM2.bR: TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um and
+  they run side by side for more than 50 um. The pair's grid keeps at least 13.16 um (run 09).
+- Slt.c.TM2: solid TopMetal2 may be at most 30 um wide without a slit. The pair joins its channel
+  grid to the straps over the blocks with ladders of two 10 um bars and rungs, since a solid
+  41 um bridge broke this rule (run 07).
+
+8 Resets
+========
+
+Both resets are active low and asserted asynchronously. At power-up ``rst_cf_n`` and ``hresetn``
+must be low together for at least 4 ``hclk`` periods, which resets the configuration holding
+register to the default set. That register is released through a synchronizer on ``hclk`` two
+edges after the first of the two resets rises.
+
+=============  ===============  ================================================================
+Reset          Minimum length   Effect when asserted alone
+=============  ===============  ================================================================
+``rst_cf_n``   4 ``clk_cf``     Clears the core pipeline, the output buffer, the slots, the
+               periods          neighbor record, the active and pending configuration, the
+                                status counters and the ``clk_cf`` side of both handshakes. The
+                                core is released two ``clk_cf`` edges after the rise and then
+                                reloads the holding register, so an applied configuration
+                                survives. The pass-through drops its beats while the core is
+                                in reset. The memories keep their contents.
+``hresetn``    4 ``hclk``       Clears the ``hclk`` side of both handshakes and, from the second
+               periods          ``hclk`` edge, the staging registers and the apply request.
+                                ``ahb_hreadyout`` is high and no transfer is accepted. The
+                                holding register keeps its set, and a transfer cut short is sent
+                                again when the reset ends.
+=============  ===============  ================================================================
+
+``rst_cf_n`` is timed as an asynchronous input with a 10 ns bound to its synchronizers, and
+``hresetn`` as an AHB input released in step with ``hclk``. In scan mode ``scan_mode`` bypasses
+both reset synchronizers. The full rules are in the Selenga-CFE Specification, sections 8.3, 9.2
+and 9.3.
+
+9 Scan
+======
+
+The block has full scan in nine chains, stitched by placement inside each clock domain. Each chain
+shifts from ``scan_in[k]`` to ``scan_out[k]``, one position per rising edge of its clock. The modes
+are set by ``scan_en`` and ``scan_mode`` as the table shows.
+
+=======  ============  ==============  ================================================
+Mode     ``scan_en``   ``scan_mode``   Use
+=======  ============  ==============  ================================================
+func     0             0               Normal operation
+shift    1             1               Scan shift at 20 MHz on both clocks
+=======  ============  ==============  ================================================
+
+In shift every clock gate passes its clock, the reset synchronizers are bypassed, and every port
+has a budget of 10 ns on a 50 ns period. The chains are given in the table.
+
+=======  ==========  =======  ========
+Chain    Clock       Length   Run
+=======  ==========  =======  ========
+0 to 6   ``clk_cf``  680      run 09
+7        ``clk_cf``  673      run 09
+8        ``hclk``    197      run 09
+=======  ==========  =======  ========
+
+The 5,630 scan flip-flops are all on a chain, and a flush of every chain on the final netlist
+passed with no miss (run 09). Each chain ends on the register of its clock nearest its
+``scan_out`` pin. The order of every chain, by instance name of the final netlist, is in
+``build/selenga_cfe/scan_chains.txt``, written by the block flow.
+
+10 Keep-outs and Layers
+=======================
+
+The block routes its signals on Metal2 to TopMetal1 and uses Metal1 for its cell rails. The
+abstract obstructs Metal1 to TopMetal1 whole, from (0, 0) to (1,761.60, 2,189.25) um (run 09),
+so that the chip routes nothing over the block below TopMetal2. The obstruction stops 10.71 um
+short of the north edge, and the chip should still treat the whole outline as blocked on these
+layers. TopMetal2 is free for the chip grid of section 7.2 under the rules of section 7.4. The
+signal pins meet the die edge, and abutted copies touch with no gap (section 4.2).
+
+11 SRAM Timing Views
+====================
+
+The block holds six two-port SRAMs of the kit (four ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` and two
+``RM_IHPSG13_2P_512x32_c2_bm_bist``). The kit has no SRAM view at -40 C, so the fast corner reads
+the SRAMs' -55 C view beside the standard cells at -40 C, in the block flow, in the sign-off run
+and in the views. The views used are given in the table.
+
+=========  ===================  ===================  ====================================
+Corner     Standard cells       SRAMs                Figures
+=========  ===================  ===================  ====================================
+slow       slow_1p08V_125C      slow_1p08V_125C      exact
+typical    typ_1p20V_25C        typ_1p20V_25C        exact
+fast       fast_1p32V_m40C      fast_1p32V_m55C      estimates
+=========  ===================  ===================  ====================================
+
+Every fast figure in these notes comes from a session that read the -55 C SRAM view, and is marked
+as an estimate. This covers the fast clock figures, the fast hold arcs and the fast Liberty model.
+The block's hold margin at fast, +0.033 ns in every mode (run 09), is the smallest of its
+sign-off and rests on the same view.
+
+12 Known Limits and Open Items
+==============================
+
+The block ``selenga_cfe`` is signed off (run 09). The pair ``selenga_cfe_pair`` is not, and the
+items below stay open.
+
+=================================  =============================================================
+Item                               State
+=================================  =============================================================
+Figures at ``CANDIDATES`` = 9      The netlist of the second freeze has not been signed off. The
+                                   figures of these notes are those of ``CANDIDATES`` = 8.
+Hold at the pair inputs            Open (tool). -1.62 ns at slow and -0.75 ns at fast (an
+                                   estimate) against the block models (run 09). Flat timing met
+                                   every port hold.
+                                   The chip must give the hold of section 6.2.
+Parasitics of the abutted nets     Open (tool). The 411 nets joined by abutment have no wire to
+                                   extract. Flat timing times the seam (section 4.2).
+Port buffers of the bm ports       Open (tool). The 274 ``bm_in`` and ``bm_out`` ports meet a
+                                   port buffer inside the block, which the model does not show.
+Pair size                          The locked limits of the pair plan no cell count, so its size
+                                   check has no bar.
+Block cell count                   The locked limits plan 64,000 cells where the specification
+                                   plans about 32,000. Synthesis gives 40,515 cells (run 09).
+Fast SRAM view                     Fast figures rest on the -55 C SRAM view (section 11).
+=================================  =============================================================
+
+An antenna deck derived from the kit's with the diode credit removed found one net inside the
+block at a cumulative Metal4 ratio of 200.4 against 200 and none at the block's edges (run 07).
+It is not part of the sign-off.
