@@ -35,7 +35,7 @@ export SDC_FUNC ?= $(PROJECT_DIR)/constraints/selenga_cfe_pair_func.sdc
 
 .PHONY: all synth abstract floorplan pdn place cts route final gds flat-timing scratch checks check-twins check-abutment \
         check-tm2-spacing selftest check-twins-selftest check-abutment-selftest \
-        check-tm2-spacing-selftest clean
+        check-tm2-spacing-selftest flat-timing-selftest clean
 .DELETE_ON_ERROR:
 
 all: gds checks
@@ -70,8 +70,8 @@ $(S)/selenga_cfe.lef: $(BLOCK_ODB) $(PAIR_DIR)/abstract.tcl | $(S)
 
 # Floorplan, grid and checks of the pair on the stand-in abstract
 scratch: $(S)/selenga_cfe.lef
-	$(MAKE) -f $(PAIR_DIR)/Makefile pdn checks selftest RESULTS_DIR=$(S) BLOCK_LEF=$(S)/selenga_cfe.lef \
-	  CHECK_ODB=$(S)/3_pdn.odb
+	$(MAKE) -f $(PAIR_DIR)/Makefile pdn checks check-twins-selftest check-abutment-selftest \
+	  check-tm2-spacing-selftest RESULTS_DIR=$(S) BLOCK_LEF=$(S)/selenga_cfe.lef CHECK_ODB=$(S)/3_pdn.odb
 
 # ===========================================================================
 # Floorplan and power grid
@@ -118,14 +118,19 @@ $(R)/layout.png: $(GDS) $(PROJECT_DIR)/flow/layout_image.py
 	  (tail -20 $(R)/logs/layout_image.log; exit 1)
 
 # ===========================================================================
-# Flat timing of the link between the blocks
+# Flat timing of the link, the ports and every endpoint
 # ===========================================================================
+# The log of each corner must hold exactly four endpoint lines, setup and
+# hold in both modes, each with a slack that is not negative
 flat-timing: $(FINAL) $(PAIR_DIR)/flat_timing.tcl $(BLOCK_VIEWS)/$(BLOCK).v
 	for corner in slow fast; do \
+	  log=$(R)/logs/flat_timing_$$corner.log; \
 	  CORNER=$$corner SDC_SHIFT=$(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc \
-	    sta -no_init -exit $(PAIR_DIR)/flat_timing.tcl > $(R)/logs/flat_timing_$$corner.log 2>&1 || \
-	    { grep -E "^(FAIL|Error)" $(R)/logs/flat_timing_$$corner.log; exit 1; }; \
-	  grep -E "^(setup|hold|mean_clock_arrival|port) " $(R)/logs/flat_timing_$$corner.log; \
+	    sta -no_init -exit $(PAIR_DIR)/flat_timing.tcl > $$log 2>&1 || \
+	    { grep -E "^(FAIL|Error)" $$log; exit 1; }; \
+	  grep -E "^(setup|hold|mean_clock_arrival|port|endpoints) " $$log; \
+	  lines=$$(grep -cE "^endpoints (setup|hold) +$$corner +(func|shift) +timed +[0-9]+  worst slack +[0-9]+\.[0-9]+ ns  at " $$log); \
+	  test "$$lines" -eq 4 || { echo "FAIL: $$lines of 4 endpoint lines with a slack at $$corner"; exit 1; }; \
 	done
 
 # ===========================================================================
@@ -142,7 +147,7 @@ check-abutment: $(CHECK_ODB)
 check-tm2-spacing: $(CHECK_ODB)
 	$(PYROAD) $(PAIR_DIR)/check_tm2_spacing.py $(CHECK_ODB)
 
-selftest: check-twins-selftest check-abutment-selftest check-tm2-spacing-selftest
+selftest: check-twins-selftest check-abutment-selftest check-tm2-spacing-selftest flat-timing-selftest
 
 check-twins-selftest: $(BLOCK_LEF) | $(S)
 	$(PYTHON) $(PAIR_DIR)/selftest.py twins $(BLOCK_LEF) $(S)/selftest
@@ -152,6 +157,11 @@ check-abutment-selftest: $(CHECK_ODB) | $(S)
 
 check-tm2-spacing-selftest: $(CHECK_ODB) | $(S)
 	$(PYROAD) $(PAIR_DIR)/selftest.py tm2_spacing $(CHECK_ODB) $(S)/selftest
+
+# Reads the routed pair itself, and fails on a missing one instead of making it
+flat-timing-selftest: $(PAIR_DIR)/flat_timing.tcl | $(S)
+	SDC_SHIFT=$(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc \
+	  $(PYTHON) $(PAIR_DIR)/selftest.py flat_timing $(R)/6_final.v $(S)/selftest
 
 clean:
 	rm -rf $(R)

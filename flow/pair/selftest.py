@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # selftest.py
-# Pair layout checks against good and broken inputs
+# Pair layout and timing checks against good and broken inputs
 # ---------------------------------------------------------------------------
 import os
 import re
@@ -15,21 +15,23 @@ if not os.path.isfile(source):
 failures = []
 
 
-def run(arguments, expect_pass, says=""):
-    label = os.path.basename(arguments[-1])
+def run(arguments, expect_pass, says="", label=None, environment=None):
+    label = label or os.path.basename(arguments[-1])
     try:
-        result = subprocess.run(arguments, capture_output=True, text=True, timeout=600)
+        result = subprocess.run(arguments, capture_output=True, text=True, timeout=900,
+                                env=dict(os.environ, **(environment or {})))
     except (OSError, subprocess.TimeoutExpired) as error:
         failures.append(f"{label}: could not run ({error})")
-        return
+        return ""
     output = result.stdout + result.stderr
-    shown = [line for line in output.splitlines() if line.startswith(("FAIL", "check_"))]
+    shown = [line for line in output.splitlines() if line.startswith(("FAIL", "Error", "check_", "endpoints"))]
     print(f"--- {label}: exit {result.returncode}")
-    print("\n".join(shown[:6]))
+    print("\n".join(shown[:8]))
     if expect_pass and result.returncode != 0:
         failures.append(f"{label}: the check failed on the good input")
     if not expect_pass and (result.returncode == 0 or says not in output):
         failures.append(f"{label}: the check did not fail with '{says}'")
+    return output
 
 
 def python_check(script, path):
@@ -117,6 +119,34 @@ elif check_name == "tm2_spacing":
     odb.write_db(db, bad)
     run(odb_check("check_tm2_spacing.py", source), True)
     run(odb_check("check_tm2_spacing.py", bad), False, "FAIL: TM2.bR")
+
+# ===========================================================================
+# flat_timing.tcl: a hold margin just above the worst endpoint
+# ===========================================================================
+# Fast corner only. The margin is set 1 ps above the worst hold slack of the
+# good run, so that exactly this endpoint must then fail.
+elif check_name == "flat_timing":
+    results = os.path.dirname(os.path.abspath(source))
+    script = os.path.join(here, "flat_timing.tcl")
+    timing = ["sta", "-no_init", "-exit", script]
+    good_dir = os.path.join(scratch, "flat_timing_good")
+    bad_dir = os.path.join(scratch, "flat_timing_hold_margin")
+    for folder in (good_dir, bad_dir):
+        os.makedirs(folder, exist_ok=True)
+    settings = {"RESULTS_DIR": results, "CORNER": "fast"}
+
+    output = run(timing, True, label="good input", environment=dict(settings, FLAT_TIMING_DIR=good_dir))
+    worst = re.search(r"^endpoints hold +fast +func +timed +\d+  worst slack +(-?\d+\.\d+) ns  at (\S+)$",
+                      output, re.M)
+    if worst is None:
+        failures.append("good input: no endpoint hold line for func at fast")
+    else:
+        slack, pin = float(worst.group(1)), worst.group(2)
+        margin = f"{slack + 0.001:.3f}"
+        print(f"worst hold {slack:.3f} ns at {pin}, margin {margin} ns")
+        run(timing, False, f"FAIL: hold func at fast: endpoint {pin} slack {slack:.3f} ns",
+            label=f"hold margin {margin} ns",
+            environment=dict(settings, FLAT_TIMING_DIR=bad_dir, FLAT_HOLD_MARGIN=margin))
 
 else:
     sys.exit(f"selftest: unknown check {check_name}")
