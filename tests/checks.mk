@@ -42,3 +42,17 @@ power-sources-selftest:
 	! cmp -s signoff/selenga_cfe.toml build/checks/power_sources/moved.toml
 	! openroad -python -exit flow/power_sources.py $(GRID_ODB) build/checks/power_sources/moved.toml --check
 	@echo "power-sources selftest: the moved feed point is caught"
+
+# ===========================================================================
+# Mutant equivalence proofs
+# ===========================================================================
+.PHONY: formal formal-selftest
+FORMAL_BUILD ?= build/formal
+
+# Surviving mutants proved equivalent under the specification's input rules
+formal:
+	$(MAKE) -f tests/formal/Makefile formal FORMAL_BUILD=$(FORMAL_BUILD)
+
+# Each proof must find a counterexample once its input rule is dropped
+formal-selftest:
+	$(MAKE) -f tests/formal/Makefile formal-selftest FORMAL_BUILD=$(FORMAL_BUILD)

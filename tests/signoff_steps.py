@@ -34,6 +34,7 @@ STEPS = [
                                              "--check"]),
     ("scan_shift",      ["block"],          make + ["scan-shift", "scan-shift-selftest"]),
     ("xcheck",          [],                 make + ["xcheck", "xcheck-selftest"]),
+    ("formal",          [],                 make + ["formal", "formal-selftest"]),
     ("block_signoff",   ["block"],          ["signoff", "run", "signoff/selenga_cfe.toml", "-j", str(args.jobs),
                                              "--out", os.path.join(signoff_out, "selenga_cfe")]),
     ("views",           ["block"],          make + ["views"]),
