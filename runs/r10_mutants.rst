@@ -111,3 +111,70 @@ covered here. The pair passes at 28 of 30 and 20 of 20, with a second survivor a
 ``cfe_vote`` (draw 16). No cover run checks the assumptions for vacuity. Each assumption
 constrains only inputs that can always hold their value, or states that the harness keeps by
 construction.
+
+5 New Survivors at 9 Candidates
+===============================
+
+The vote stimulus was made when the block had 7 candidates, so ``vote_edges`` runs at ratio 3:4
+and lanes 7 and 8 stay disabled in it. Its background velocity of -2112 with a tolerance of 800
+gives one interval [-2912, -1312], which never wraps and has bit 3 of its high bound clear. Four
+of the five block survivors sit in lanes 7 and 8 at the high end of a stored neighbor interval,
+and one in bit 3 of the interval of the decided velocity:
+
+=====  ===============================================  ===============================================
+Draw   Place                                            Needed to show it
+=====  ===============================================  ===============================================
+17     ``no_less`` of lanes 7 and 8, bit 4 of score 7   tie of lanes 7 and 8, score bit 4 clear
+27     lane 8, far line at gate g, high bound bit 3     lane 8 exactly at u + tolerance
+30     lane 7, near line at gate g, high bound bit 3    lane 7 exactly at u + tolerance
+31     bit 3 of the decided interval (loop neighbors)   lane at u + tolerance, high bound bit 3 set
+32     lane 7, far line at gate g + 1, high bit 6       lane 7 at u + tolerance, high bound bit 6 clear
+=====  ===============================================  ===============================================
+
+The pair survivor (draw 16, line 89 in ``u_east``) drops the low bound's bit 12 from the
+comparison for lane 8. It shows only when that bit is set in the low bound and clear in the
+velocity, which lies far outside the interval.
+
+The generator now writes two more cases at ratio 4:5, with the probe places of ``vote_edges``.
+``vote_lanes`` has the background velocity -4096 that lane 8 fits exactly, tolerance 392 and
+weight 100, so the interval is [3704, -3704] and its high bound (4488) has bit 3 set and bit 6
+clear. Its edge probes put lane 7 or 8 at the tolerance or the tolerance + 1 above and below, and
+its tie probes pair lane 7 or 8 with another lane. ``vote_wrap`` has the background velocity 0
+that lane 0 fits exactly, tolerance 600 and weight 127, so the interval wraps (low 7592, high
+600). It has edge probes of lane 0 at both ends and probes of lanes 7 and 8 near 4095 and -4095,
+where one neighbor more or less moves the decision. Both play in the ``ratios`` run after
+``vote_edges``, and in the pair's ``cases`` run on both sides, each side once with each case.
+
+The block check was run with ``signoff run signoff/selenga_cfe.toml --only design,bench,mutants
+-j 4`` (172 s for the mutants) and the pair check with ``signoff run
+signoff/selenga_cfe_pair.toml --only design,bench,mutants -j 4`` (248 s). The table gives the
+counts before and after.
+
+=====================  ==================  ==================
+Check                  Before              After
+=====================  ==================  ==================
+Block, all             23 of 30 (76.7%)    27 of 30 (90.0%)
+Block, control         19 of 20 (95%)      19 of 20 (95%)
+Pair, all              28 of 30 (93.3%)    29 of 30 (96.7%)
+Pair, control          20 of 20 (100%)     20 of 20 (100%)
+=====================  ==================  ==================
+
+The mutants are now caught as follows:
+
+::
+
+    27,all,caught,test=ratios,"rtl/cfe_vote.sv:90: '~(bound.high[i] ^ velocity[i])' inverted ..."
+    30,all,caught,test=ratios,"rtl/cfe_vote.sv:90: 'bound.high[i] ^ velocity[i]' inverted, ..."
+    31,all,caught,test=ratios,"rtl/cfe_vote.sv:592: u_vote.select_bound[3] stuck at 0 ..."
+    32,all,caught,test=ratios,"rtl/cfe_vote.sv:90: u_vote.neighbor_bound[141] stuck at 1 ..."
+    16,all,caught,test=cases,"rtl/cfe_vote.sv:89: '~(velocity[i] ^ bound.low[i])' stuck at 1, ..."
+
+All four block mutants fail on ``vote_lanes`` (for example draw 31 at result 4, a loop-neighbor
+edge probe on line 0), and draw 16 fails on the east side with ``vote_wrap`` at result 246, a
+lane 8 probe at velocity 4095.
+
+Draw 17 still survives. Of lanes 7 and 8, one always has the error 1023, because their wrap
+offsets are 16384 apart. When every neighbor has the same velocity, that lane can only tie at
+its own score with no disagreement, so the tied score is 1023, which has bit 4 set. A tie with
+bit 4 clear needs neighbors of two velocities, so that the capped lane disagrees with exactly
+one of them (with weight 100 the tie is then at 1123). The probes do not build such a place yet.

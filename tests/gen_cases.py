@@ -262,7 +262,8 @@ class ProbeSearch:
                                 * int(abs(wrap(v - background, 13)) > config.tolerance)
                                 for v in velocities]
                         for total, velocities in self.velocities.items()}
-        self.errors = {d: [e for _, e in unfold(d, d, config.ratio)] for d in range(-14336, 14337)}
+        self.errors = {d: [e for _, e in unfold(d, d, config.ratio)]
+                       for d in range(-2048 * (m + n), 2048 * (m + n) + 1)}
         self.offsets = [4096 * (n * k1 - m * k2) for k1, k2 in WRAP_COUNTS]
 
     def scores(self, a1, a2):
@@ -785,37 +786,27 @@ def case_sequence_mix():
     return case
 
 
-def case_vote_edges():
-    config = Config(ratio=1, ensemble=3, gates=64, lines=1, threshold=100, tolerance=800,
-                    weight=127)
-    source = random.Random(151)
-    background = unfold(*BACKGROUND_ANGLES, config.ratio)[4][0]
-    firings_background = three_firings(*BACKGROUND_ANGLES)
+def vote_table(config, angles, lane, early, later, seed):
+    """Background gates on lines 0 to 7 of G = 64 with the lag phases angles,
+    which the lane fits, and probes at the places of section vote_edges."""
+    source = random.Random(seed)
+    background = unfold(*angles, config.ratio)[lane][0]
+    firings_background = three_firings(*angles)
     table = {(line, gate): firings_background for line in range(8) for gate in range(64)}
 
     # Probe places: gates g - 2 and g - 3 of line 0, or all eight neighbors of
     # lines 3 to 7, are background gates
-    early = [("tie", 2, 6, 1, 0)] * 4 + [
-        ("tie", 2, 6, -1, None), ("tie", 2, 6, 0, None), ("tie", 0, 3, 0, None),
-        ("tie", 0, 3, 1, None), ("tie", 0, 4, 1, None), ("tie", 0, 4, -1, None),
-        ("tie", 4, 5, 1, None), ("tie", 4, 5, -1, None), ("tie", 3, 6, -1, None),
-        ("tie", 3, 6, 1, None), ("tie", 1, 5, -1, None)]
-    edges = [("edge", 2, 801)] * 4 + [("edge", 2, 800), ("edge", 4, 800), ("edge", 4, -800),
-                                      ("edge", 4, -801), ("edge", 6, -800)] * 2
-    later = edges + [("tie", low, high, gap, None)
-                     for low, high in ((0, 2), (0, 4), (1, 4), (2, 3), (2, 4), (3, 4), (4, 5),
-                                       (4, 6))
-                     for gap in (0, 1, -1) if (low, high, gap) not in ((1, 4, -1), (4, 5, 0))]
     places = [(0, gate, 2) for gate in range(4, 64, 4)]
     places += [(line, gate, 8) for line in range(3, 8) for gate in range(3, 63)
                if gate % 6 == 2 * line % 6]
     kinds = early + later
-    if len(kinds) > len(places):
-        raise SystemExit(f"vote_edges: {len(kinds)} probes for {len(places)} places")
+    if len(early) > 15 or len(kinds) > len(places):
+        raise SystemExit(f"{len(early)} early and {len(later)} later probes for {len(places)} places")
+    assigned = list(zip(early, places)) + list(zip(later, places[15:]))
 
     probes = {}
     wanted = {}
-    for kind, (_, _, count) in zip(kinds, places):
+    for kind, (_, _, count) in assigned:
         wanted[kind, count] = wanted.get((kind, count), 0) + 1
     pool = {}
     for count in (2, 8):
@@ -827,15 +818,33 @@ def case_vote_edges():
                 if kind[0] == "tie" and kind_count == count}
         for kind, pairs in search.ties(ties, source).items():
             pool[kind, count] = pairs
-    for kind, (line, gate, count) in zip(kinds, places):
+    for kind, (line, gate, count) in assigned:
         while True:
             if not pool[kind, count]:
-                raise SystemExit(f"vote_edges: no realizable angles for {kind}")
+                raise SystemExit(f"no realizable angles for probe {kind}")
             firings_probe = three_firings(*pool[kind, count].pop(0))
             if firings_probe is not None:
                 break
         table[line, gate] = firings_probe
         probes[line, gate] = (kind, count, background)
+    return table, probes, background
+
+
+def case_vote_edges():
+    config = Config(ratio=1, ensemble=3, gates=64, lines=1, threshold=100, tolerance=800,
+                    weight=127)
+    early = [("tie", 2, 6, 1, 0)] * 4 + [
+        ("tie", 2, 6, -1, None), ("tie", 2, 6, 0, None), ("tie", 0, 3, 0, None),
+        ("tie", 0, 3, 1, None), ("tie", 0, 4, 1, None), ("tie", 0, 4, -1, None),
+        ("tie", 4, 5, 1, None), ("tie", 4, 5, -1, None), ("tie", 3, 6, -1, None),
+        ("tie", 3, 6, 1, None), ("tie", 1, 5, -1, None)]
+    edges = [("edge", 2, 801)] * 4 + [("edge", 2, 800), ("edge", 4, 800), ("edge", 4, -800),
+                                      ("edge", 4, -801), ("edge", 6, -800)] * 2
+    later = edges + [("tie", low, high, gap, None)
+                     for low, high in ((0, 2), (0, 4), (1, 4), (2, 3), (2, 4), (3, 4), (4, 5),
+                                       (4, 6))
+                     for gap in (0, 1, -1) if (low, high, gap) not in ((1, 4, -1), (4, 5, 0))]
+    table, probes, background = vote_table(config, BACKGROUND_ANGLES, 4, early, later, 151)
 
     case = Case("vote_edges", config, [
         "vote_edges: ratio 3:4, N = 3, G = 64, L = 1, eight lines (0 to 7). No action marker.",
@@ -852,6 +861,69 @@ def case_vote_edges():
     for line in range(8):
         case.part_a.group(table_scene, [line])
     return case
+
+
+# Lag phases that lane 8 of ratio 4:5 fits exactly, velocity -4096, and
+# that lane 0 fits exactly, velocity 0
+HIGH_ANGLES = (0, -2048)
+ZERO_ANGLES = (0, 0)
+
+
+def vote_case(name, config, angles, lane, early, later, seed, text):
+    table, probes, background = vote_table(config, angles, lane, early, later, seed)
+    low = wrap(background - config.tolerance, 13)
+    high = wrap(background + config.tolerance, 13)
+    case = Case(name, config, [
+        f"{name}: ratio 4:5, N = 3, G = 64, L = 1, eight lines (0 to 7). No action marker.",
+        f"Every gate but the probes has the lag phases {angles}, which lane {lane} fits",
+        f"exactly (e = 0), so it decides velocity {background}, and its neighbors span the",
+        f"interval [{low}, {high}]. The probes sit at the places of vote_edges.",
+        *text,
+    ])
+    case.probes = probes
+    table_scene = Table(config, table)
+    for line in range(8):
+        case.part_a.group(table_scene, [line])
+    return case
+
+
+def case_vote_lanes():
+    config = Config(ratio=2, ensemble=3, gates=64, lines=1, threshold=100, tolerance=392,
+                    weight=100)
+    early = [("edge", 8, 392)] * 4 + [("edge", 8, 393), ("edge", 7, -392), ("edge", 7, -393)] * 2
+    later = [("edge", 7, 392)] * 3 + [("edge", 8, 392)] * 3 + [
+        ("edge", 7, -392), ("edge", 8, -392), ("edge", 8, 393), ("edge", 7, -393)] * 2
+    later += [("tie", low, high, gap, None)
+              for low, high, gap in ((7, 8, 0), (7, 8, 1), (7, 8, -1), (6, 8, 0), (6, 8, 1),
+                                     (5, 8, 0), (0, 8, 0), (0, 8, 1), (0, 8, -1), (6, 7, 0),
+                                     (5, 7, 0), (5, 7, 1), (0, 7, 0), (0, 7, 1))]
+    return vote_case("vote_lanes", config, HIGH_ANGLES, 8, early, later, 152, [
+        "The interval holds -4096, where the signed velocity turns over and lanes 7 and 8",
+        "reach.",
+        "Edge probes put lane 7 or 8 at exactly the tolerance or the tolerance + 1 from the",
+        "neighbors, above or below. Tie probes give lane 7 or 8 and another lane the lowest",
+        "scores, equal or one apart.",
+    ])
+
+
+def case_vote_wrap():
+    config = Config(ratio=2, ensemble=3, gates=64, lines=1, threshold=100, tolerance=600,
+                    weight=127)
+    near = [("edge", 0, 600), ("edge", 0, -600), ("edge", 0, 601), ("edge", 0, -601)]
+    far = [("edge", 8, 4095), ("edge", 8, 4090), ("edge", 8, 4080), ("edge", 7, -4095),
+           ("edge", 7, -4090), ("edge", 7, -4080)]
+    early = near * 2 + far + [("edge", 8, 4000)]
+    later = near * 2 + far * 2
+    later += [("tie", low, high, gap, None)
+              for low, high, gap in ((0, 8, 1), (0, 8, -1), (0, 7, 0), (0, 7, 1), (0, 1, 0),
+                                     (0, 2, 1))]
+    return vote_case("vote_wrap", config, ZERO_ANGLES, 0, early, later, 153, [
+        "As 13-bit unsigned values the interval wraps through 0 (low 7592, high 600). Edge",
+        "probes put lane 0 at exactly the tolerance or the tolerance + 1 from the neighbors,",
+        "and lane 7 or 8 close to the opposite velocity, where the low bound has bit 12 set",
+        "and the lane has not. Tie probes give lane 0 and another lane the lowest scores,",
+        "equal or one apart.",
+    ])
 
 
 def case_short_final():
@@ -898,7 +970,8 @@ def build_cases():
     return [case_workload(), *(case_ratio(code) for code in range(5)), case_limits_lines(),
             case_limits_gates(), case_apply_b2b(), case_apply_b2b_l2(), case_saturate(),
             case_reset_midline(), case_reset_realign(), case_flush_restart(), case_mixed(),
-            case_sequence_mix(), case_vote_edges(), case_reset_reload(), case_short_final()]
+            case_sequence_mix(), case_vote_edges(), case_vote_lanes(), case_vote_wrap(),
+            case_reset_reload(), case_short_final()]
 
 
 # ---------------------------------------------------------------------------
