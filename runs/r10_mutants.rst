@@ -124,7 +124,7 @@ and one in bit 3 of the interval of the decided velocity:
 =====  ===============================================  ===============================================
 Draw   Place                                            Needed to show it
 =====  ===============================================  ===============================================
-17     ``no_less`` of lanes 7 and 8, bit 4 of score 7   tie of lanes 7 and 8, score bit 4 clear
+17     ``no_less`` of lane 1, bit 4 of its score        lane 1 wins with score bit 4 clear
 27     lane 8, far line at gate g, high bound bit 3     lane 8 exactly at u + tolerance
 30     lane 7, near line at gate g, high bound bit 3    lane 7 exactly at u + tolerance
 31     bit 3 of the decided interval (loop neighbors)   lane at u + tolerance, high bound bit 3 set
@@ -173,8 +173,28 @@ All four block mutants fail on ``vote_lanes`` (for example draw 31 at result 4, 
 edge probe on line 0), and draw 16 fails on the east side with ``vote_wrap`` at result 246, a
 lane 8 probe at velocity 4095.
 
-Draw 17 still survives. Of lanes 7 and 8, one always has the error 1023, because their wrap
+Draw 17 survived these two cases. It was first read as the tie of lanes 7 and 8, where one lane
+always has the error 1023, because their wrap
 offsets are 16384 apart. When every neighbor has the same velocity, that lane can only tie at
 its own score with no disagreement, so the tied score is 1023, which has bit 4 set. A tie with
 bit 4 clear needs neighbors of two velocities, so that the capped lane disagrees with exactly
-one of them (with weight 100 the tie is then at 1123). The probes do not build such a place yet.
+one of them (with weight 100 the tie is then at 1123). Split probes of that kind were added, and
+the mutant still survived, which led to the reading below.
+
+Bit 88 of ``select_score`` belongs to lane 1, not lane 7, because the flattened array holds
+lane 0 in its top bits (the synthesized netlist has seven inverters on it, one for each of
+lanes 2 to 8). The mutant drops ``~right[4]`` where lane 1 is the lower lane, so it shows only
+when lane 1 wins with bit 4 of its score clear and the other lane scores in the upper half of
+the same 32-wide block, for example 1007 against 1023. Lane 1 fits best only where D is near
+16384, which leaves a narrow range of a1 + a2, so the lane that agrees with every neighbor
+depends on the background velocity. ``vote_lanes`` now has one probe each for lanes 7 and 8
+(lane 1 at 1007, 16 below), and five new cases ``vote_lane2`` to ``vote_lane6`` have the
+background that lane 2 to 6 fits exactly and three such probes each. They play in the
+``ratios`` run after ``vote_wrap``. ``vote_lanes`` also has four split probes on line 7, whose
+gate g - 2 is an exact fit to velocity -3796, so that lanes 7 and 8 score lowest at 1123 with
+bit 4 clear. The block check (``--only design,bench,mutants -j 4``, 160 s for the mutants) now
+catches draw 17 and gives 28 of 33 for all and 19 of 24 for control:
+
+::
+
+    17,all,caught,test=ratios,"rtl/cfe_vote.sv:99: u_vote.select_score[88] stuck at 1 in '~right[i]', ..."

@@ -231,7 +231,8 @@ def lowest(scores):
 def probe_holds(kind, candidates, neighbors, config):
     """Edge: every neighbor sits at offset from the velocity of the lane, and
     one neighbor judged the other way moves the decision. Tie: lanes low and
-    high score lowest, high scores gap above low, low has the given parity."""
+    high score lowest, high scores gap above low, and the given bit of the
+    score of low is clear."""
     scores = vote_scores(candidates, neighbors, config)
     if kind[0] == "edge":
         _, lane, offset = kind
@@ -239,27 +240,26 @@ def probe_holds(kind, candidates, neighbors, config):
             return False
         extra = -1 if abs(offset) > config.tolerance else 1
         return lowest(scores) != lowest(vote_scores(candidates, neighbors, config, lane, extra))
-    _, low, high, gap, parity = kind
+    _, low, high, gap, clear = kind
     order = sorted(range(len(scores)), key=lambda j: (scores[j], j))
     return ({order[0], order[1]} == {low, high} and scores[high] - scores[low] == gap
-            and (parity is None or scores[low] % 2 == parity))
+            and (clear is None or not scores[low] >> clear & 1))
 
 
 class ProbeSearch:
-    """Scores of a gate whose neighbors all sit at the background velocity,
-    looked up by a1 + a2 and D = n a1 - m a2 (ratios m:(m + 1) only)."""
+    """Scores of a gate with the given neighbor velocities, looked up by
+    a1 + a2 and D = n a1 - m a2 (ratios m:(m + 1) only)."""
 
-    def __init__(self, config, background, count):
+    def __init__(self, config, neighbors):
         m, n, _, _ = RATIOS[config.ratio]
         if n != m + 1:
             raise SystemExit(f"probe search needs a ratio m:(m + 1), not {m}:{n}")
         self.config = config
-        self.background = background
-        self.count = count
+        self.neighbors = list(neighbors)
         self.velocities = {total: [v for v, _ in unfold(total, 0, config.ratio)]
                            for total in range(-4096, 4095)}
-        self.penalty = {total: [config.weight * count
-                                * int(abs(wrap(v - background, 13)) > config.tolerance)
+        self.penalty = {total: [config.weight
+                                * sum(abs(wrap(v - u, 13)) > config.tolerance for u in neighbors)
                                 for v in velocities]
                         for total, velocities in self.velocities.items()}
         self.errors = {d: [e for _, e in unfold(d, d, config.ratio)]
@@ -271,14 +271,14 @@ class ProbeSearch:
         return [e + p for e, p in zip(self.errors[n * a1 - m * a2], self.penalty[a1 + a2])]
 
     def holds(self, kind, a1, a2):
-        return probe_holds(kind, unfold(a1, a2, self.config.ratio), [self.background] * self.count,
-                           self.config)
+        return probe_holds(kind, unfold(a1, a2, self.config.ratio), self.neighbors, self.config)
 
     def edges(self, kind, source, wanted):
-        """Angle pairs for an edge probe: the velocity of the lane fixes a1 + a2,
-        and every split of that sum is tried."""
+        """Angle pairs for an edge probe, whose neighbors share one velocity:
+        the velocity of the lane fixes a1 + a2, and every split of that sum
+        is tried."""
         _, lane, offset = kind
-        target = wrap(self.background + offset, 13)
+        target = wrap(self.neighbors[0] + offset, 13)
         extra = self.config.weight * (-1 if abs(offset) > self.config.tolerance else 1)
         hits = []
         for total, velocities in self.velocities.items():
@@ -291,10 +291,10 @@ class ProbeSearch:
                 if lowest(scores) != lowest(moved) and self.holds(kind, a1, total - a1):
                     hits.append((a1, total - a1))
         if len(hits) < wanted:
-            raise SystemExit(f"no angles for probe {kind} with {self.count} neighbors")
+            raise SystemExit(f"no angles for probe {kind} with neighbors {self.neighbors}")
         return source.sample(hits, wanted)
 
-    def ties(self, kinds, source, tries=400000):
+    def ties(self, kinds, source, tries=2000000):
         """Angle pairs for every tie probe in kinds (kind: number wanted). Every
         other draw puts D near the point where the errors of the two lanes of
         a missing kind meet."""
@@ -320,10 +320,10 @@ class ProbeSearch:
             low, high = min(first, second), max(first, second)
             found = (low, high, scores[high] - scores[low])
             for kind in missing:
-                if kind[1:4] == found and kind[4] in (None, scores[low] % 2) \
+                if kind[1:4] == found and (kind[4] is None or not scores[low] >> kind[4] & 1) \
                         and (a1, a2) not in hits[kind] and self.holds(kind, a1, a2):
                     hits[kind].append((a1, a2))
-        raise SystemExit(f"no angles for tie probes {missing} with {self.count} neighbors")
+        raise SystemExit(f"no angles for tie probes {missing} with neighbors {self.neighbors}")
 
 
 @contextmanager
@@ -694,7 +694,7 @@ def case_reset_reload():
     # vote_edges, which decide otherwise when the two lines before are missing
     background = unfold(*BACKGROUND_ANGLES, config.ratio)[4][0]
     firings_background = three_firings(*BACKGROUND_ANGLES)
-    search = ProbeSearch(config, background, 8)
+    search = ProbeSearch(config, [background] * 8)
     pairs = search.edges(("edge", 2, 801), random.Random(123), 8)
     probes = [three_firings(*pair) for pair in pairs]
     probes = [firings for firings in probes if firings is not None]
@@ -786,9 +786,10 @@ def case_sequence_mix():
     return case
 
 
-def vote_table(config, angles, lane, early, later, seed):
+def vote_table(config, angles, lane, early, later, seed, split=(), second=None):
     """Background gates on lines 0 to 7 of G = 64 with the lag phases angles,
-    which the lane fits, and probes at the places of section vote_edges."""
+    which the lane fits, and probes at the places of section vote_edges.
+    Split probes have gate g - 2 at the lag phases second instead."""
     source = random.Random(seed)
     background = unfold(*angles, config.ratio)[lane][0]
     firings_background = three_firings(*angles)
@@ -799,34 +800,46 @@ def vote_table(config, angles, lane, early, later, seed):
     places = [(0, gate, 2) for gate in range(4, 64, 4)]
     places += [(line, gate, 8) for line in range(3, 8) for gate in range(3, 63)
                if gate % 6 == 2 * line % 6]
-    kinds = early + later
-    if len(early) > 15 or len(kinds) > len(places):
-        raise SystemExit(f"{len(early)} early and {len(later)} later probes for {len(places)} places")
-    assigned = list(zip(early, places)) + list(zip(later, places[15:]))
+    if len(early) > 15 or 15 + len(later) + len(split) > len(places):
+        raise SystemExit(f"{len(early)} early, {len(later)} later and {len(split)} split probes "
+                         f"for {len(places)} places")
+    neighbors = {count: (background,) * count for count in (2, 8)}
+    assigned = [(kind, line, gate, neighbors[count]) for kind, (line, gate, count)
+                in list(zip(early, places)) + list(zip(later, places[15:]))]
+
+    # Split probes take the last places, on line 7, so that no later line
+    # reads the second velocity
+    if split:
+        firings_second = three_firings(*second)
+        velocity_second = min(unfold(*second, config.ratio), key=lambda c: c[1])[0]
+        mixed = (background,) * 7 + (velocity_second,)
+        for kind, (line, gate, _) in zip(split, places[-len(split):]):
+            table[line, gate - 2] = firings_second
+            assigned.append((kind, line, gate, mixed))
 
     probes = {}
     wanted = {}
-    for kind, (_, _, count) in assigned:
-        wanted[kind, count] = wanted.get((kind, count), 0) + 1
+    for kind, _, _, planned in assigned:
+        wanted[kind, planned] = wanted.get((kind, planned), 0) + 1
     pool = {}
-    for count in (2, 8):
-        search = ProbeSearch(config, background, count)
-        for (kind, kind_count), number in wanted.items():
-            if kind[0] == "edge" and kind_count == count:
-                pool[kind, count] = search.edges(kind, source, number + 4)
-        ties = {kind: number + 2 for (kind, kind_count), number in wanted.items()
-                if kind[0] == "tie" and kind_count == count}
+    for planned in dict.fromkeys(planned for _, _, _, planned in assigned):
+        search = ProbeSearch(config, planned)
+        for (kind, kind_planned), number in wanted.items():
+            if kind[0] == "edge" and kind_planned == planned:
+                pool[kind, planned] = search.edges(kind, source, number + 4)
+        ties = {kind: number + 2 for (kind, kind_planned), number in wanted.items()
+                if kind[0] == "tie" and kind_planned == planned}
         for kind, pairs in search.ties(ties, source).items():
-            pool[kind, count] = pairs
-    for kind, (line, gate, count) in assigned:
+            pool[kind, planned] = pairs
+    for kind, line, gate, planned in assigned:
         while True:
-            if not pool[kind, count]:
+            if not pool[kind, planned]:
                 raise SystemExit(f"no realizable angles for probe {kind}")
-            firings_probe = three_firings(*pool[kind, count].pop(0))
+            firings_probe = three_firings(*pool[kind, planned].pop(0))
             if firings_probe is not None:
                 break
         table[line, gate] = firings_probe
-        probes[line, gate] = (kind, count, background)
+        probes[line, gate] = (kind, planned)
     return table, probes, background
 
 
@@ -863,14 +876,16 @@ def case_vote_edges():
     return case
 
 
-# Lag phases that lane 8 of ratio 4:5 fits exactly, velocity -4096, and
-# that lane 0 fits exactly, velocity 0
+# Lag phases that lane 8 of ratio 4:5 fits exactly, velocity -4096, -3796
+# and 0 (lane 0)
 HIGH_ANGLES = (0, -2048)
+SECOND_ANGLES = (600, -1298)
 ZERO_ANGLES = (0, 0)
 
 
-def vote_case(name, config, angles, lane, early, later, seed, text):
-    table, probes, background = vote_table(config, angles, lane, early, later, seed)
+def vote_case(name, config, angles, lane, early, later, seed, text, split=(), second=None):
+    table, probes, background = vote_table(config, angles, lane, early, later, seed, split,
+                                           second)
     low = wrap(background - config.tolerance, 13)
     high = wrap(background + config.tolerance, 13)
     case = Case(name, config, [
@@ -897,13 +912,23 @@ def case_vote_lanes():
               for low, high, gap in ((7, 8, 0), (7, 8, 1), (7, 8, -1), (6, 8, 0), (6, 8, 1),
                                      (5, 8, 0), (0, 8, 0), (0, 8, 1), (0, 8, -1), (6, 7, 0),
                                      (5, 7, 0), (5, 7, 1), (0, 7, 0), (0, 7, 1))]
+    later += [("tie", 1, 7, 16, 4), ("tie", 1, 8, 16, 4)]
+
+    # Lane 7 or 8 fits only with an error of 1023 wherever the two tie, so
+    # with one neighbor velocity every such score has bit 4 set. A second
+    # velocity lets the capped lane 7 disagree with one neighbor (score
+    # 1123), and lane 8 scores equal or 16 above, with bit 4 set.
+    split = [("tie", 7, 8, 0, 4), ("tie", 7, 8, 16, 4)] * 2
     return vote_case("vote_lanes", config, HIGH_ANGLES, 8, early, later, 152, [
         "The interval holds -4096, where the signed velocity turns over and lanes 7 and 8",
         "reach.",
         "Edge probes put lane 7 or 8 at exactly the tolerance or the tolerance + 1 from the",
         "neighbors, above or below. Tie probes give lane 7 or 8 and another lane the lowest",
-        "scores, equal or one apart.",
-    ])
+        "scores, equal or one apart. The last four places of line 7 hold split tie probes,",
+        f"whose gate g - 2 has the lag phases {SECOND_ANGLES} (lane 8 fits velocity -3796",
+        "exactly). Lanes 7 and 8 score lowest there, equal or 16 apart, with bit 4 of the",
+        "score of lane 7 clear.",
+    ], split, SECOND_ANGLES)
 
 
 def case_vote_wrap():
@@ -923,6 +948,24 @@ def case_vote_wrap():
         "and lane 7 or 8 close to the opposite velocity, where the low bound has bit 12 set",
         "and the lane has not. Tie probes give lane 0 and another lane the lowest scores,",
         "equal or one apart.",
+    ])
+
+
+# Lag phases that lane 2, 3, 4, 5 or 6 of ratio 4:5 fits exactly
+LANE_ANGLES = {2: (-1793, 1855), 3: (-429, 488), 4: (483, -420), 5: (1393, -1331),
+               6: (-1336, 1402)}
+
+
+def case_vote_lane_one(lane):
+    """Lane 1 fits best only where D is near 16384, which leaves a narrow
+    range of a1 + a2. The lane that the neighbors back there differs with
+    the background, so each lane compared with lane 1 gets its own case."""
+    config = Config(ratio=2, ensemble=3, gates=64, lines=1, threshold=100, tolerance=392,
+                    weight=100)
+    later = [("tie", 1, lane, 16, 4)] * 3
+    return vote_case(f"vote_lane{lane}", config, LANE_ANGLES[lane], lane, [], later, 160 + lane, [
+        f"Tie probes on line 3 give lane 1 and lane {lane} the lowest scores, lane {lane} 16",
+        "above, with bit 4 of the score of lane 1 clear.",
     ])
 
 
@@ -971,7 +1014,8 @@ def build_cases():
             case_limits_gates(), case_apply_b2b(), case_apply_b2b_l2(), case_saturate(),
             case_reset_midline(), case_reset_realign(), case_flush_restart(), case_mixed(),
             case_sequence_mix(), case_vote_edges(), case_vote_lanes(), case_vote_wrap(),
-            case_reset_reload(), case_short_final()]
+            *(case_vote_lane_one(lane) for lane in LANE_ANGLES), case_reset_reload(),
+            case_short_final()]
 
 
 # ---------------------------------------------------------------------------
@@ -1022,8 +1066,8 @@ def check_probes(case):
         probe = case.probes.get((result.line, result.gate))
         if probe is None:
             continue
-        kind, count, background = probe
-        if (neighbors != [background] * count or result.word >> 30
+        kind, planned = probe
+        if (sorted(neighbors) != sorted(planned) or result.word >> 30
                 or not probe_holds(kind, candidates, neighbors, case.config_a)):
             raise SystemExit(f"{case.name}: probe {kind} at line {result.line} gate "
                              f"{result.gate} does not hold")
