@@ -40,7 +40,7 @@ RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_FILES_LIST) 2>/dev/null | \
 
 .PHONY: all synth floorplan scan pins pdn global_place scan_chains ties clock_leaves resize \
         detail_place place clock_tree cts global_route detail_route route final gds \
-        ci-place check-floorplan check-floorplan-selftest clean FORCE
+        ci-place check-floorplan check-floorplan-selftest vote-loop clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -171,6 +171,14 @@ CI_ODB ?= $(GPL)
 ci-place: $(GPL) $(SDC_SHIFT) $(FLOW_DIR)/ci_place.tcl
 	SDC_MODE=$(SDC_FUNC) CI_ODB=$(CI_ODB) CHECK_LAYOUT=1 $(OPENROAD) $(FLOW_DIR)/ci_place.tcl
 	SDC_MODE=$(SDC_SHIFT) CI_ODB=$(CI_ODB) CHECK_LAYOUT=0 $(OPENROAD) $(FLOW_DIR)/ci_place.tcl
+
+# Worst paths of the vote loop after placement
+vote-loop: $(R)/vote_loop_place.txt
+$(R)/vote_loop_place.txt: $(DPL) $(FLOW_DIR)/vote_loop.tcl
+	CORNERS=slow VOTE_LOOP_STAGE=place VOTE_LOOP_ODB=$(DPL) \
+	  $(OPENROAD) $(FLOW_DIR)/vote_loop.tcl > $(R)/logs/vote_loop.log 2>&1 || (tail -20 $(R)/logs/vote_loop.log; exit 1)
+	@grep -E "^cycle" $@
+	@! grep -q "^FAIL" $(R)/logs/vote_loop.log
 
 # ROUTED=1 checks the final database and requires its signal wiring
 check-floorplan: $(if $(ROUTED),$(FINAL),$(DPL))

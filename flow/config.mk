@@ -89,7 +89,14 @@ export CLOCK_INSERTION_LIMIT = 2.7
 export CLOCK_SKEW_LIMIT      = 0.6
 
 # Timing repair after the clock tree
+# The placement estimate read 0.22 ns more setup slack than extraction on the
+# first cycle of the vote loop at 9 candidates, so setup is repaired with a
+# margin above that.
+# On the global routes hold is repaired to 0.1 ns, since extraction read 40
+# ps less hold slack than these estimates on the short scan links at fast.
+export CTS_SETUP_MARGIN  = 0.4
 export HOLD_MARGIN       = 0.05
+export GRT_HOLD_MARGIN   = 0.1
 export SLEW_MARGIN       = 30
 export CAP_MARGIN        = 30
 export MAX_WIRE_LENGTH   = 600

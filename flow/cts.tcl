@@ -86,12 +86,15 @@ foreach clock $::env(CLOCK_PORTS) {
 }
 detailed_placement
 
-# Timing repair at both corners, setup first. The scan controls are free,
-# so that the shift paths get their hold repair here too.
+# Timing repair at both corners, setup first. Setup is repaired with the
+# scan controls held low as in functional mode, and hold with them free, so
+# that the shift paths get their hold repair here too.
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_last_gasp
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 detailed_placement

@@ -51,7 +51,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/7_3_congestion_repair.rpt
 

@@ -14,8 +14,13 @@ report_slack_by_clock $results/6_1_slack.txt
 buffer_ports
 repair_design
 
-# Setup only. Hold is repaired once the clock tree exists.
+# Setup only, with the scan controls held low as in functional mode. Timed
+# as free inputs, their half-period budget to every scan enable pin takes the
+# repair's effort away from the real paths. Hold is repaired once the clock
+# tree exists.
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+unset_case_analysis [get_ports {scan_en scan_mode}]
 
 save_stage 6_5_resize
