@@ -120,4 +120,8 @@ L5     Minor     Flat timing of the pair reported only   Flat timing also report
                  port and link paths, while paths        worst setup and hold over every   fast, func and shift
                  inside a block lose 4 to 6 ps flat.     endpoint and fails on a negative
                                                          slack.
+L6     Minor     No top-level target built the hand-off  ``make views`` builds the set     make views, the
+                 views, which were made only inside      with its file-set and Liberty     file-set selftest,
+                 make signoff, and no document told the  checks, and the integration       make signoff
+                 chip team how to integrate the block.   notes serve the chip team.
 =====  ========  ======================================  ================================  ======================

@@ -43,7 +43,26 @@ The data flow is:
 
 ``CANDIDATES`` is the number of remainder-table candidates evaluated per cycle. It lies between
 8 and 16 and is fixed for the hardened block. It decides which stagger ratios are supported and
-leaves the throughput unchanged.
+leaves the throughput unchanged. The block is hardened with ``CANDIDATES`` = 9, the smallest size
+that supports 4:5 (section 11.1).
+
+The hand-off sheet estimates about 32,000 placed cells. At 9 candidates the sign-off run of the
+final layout (run 11) counts 33,078 logic cells and 45,218 placed standard cells, fill and taps
+excluded. The placed count adds what the implementation inserts beside the logic, counted by
+instance in the final database:
+
+=====================================  ======
+Inserted cells                         Count
+=====================================  ======
+Repair buffers (slew, load, wires)     6,516
+Clock tree buffers, gates and pads     3,391
+Hold delay cells                       957
+Tie cells                              633
+Port buffers                           430
+Antenna diodes                         358
+=====================================  ======
+
+Scan replacement changes the flip-flops in place and adds no cells.
 
 2.2 Configuration fields
 ------------------------

@@ -14,6 +14,11 @@ this table. From run 06 on, the slacks are the sign-off command's (extracted, ev
 corner), and run 07 is ``make signoff`` from a clean checkout, which covers both levels. Run 09
 repeats run 07 at the final commit. Run 08
 is the pair's own sign-off, whose slacks are timed with the block models, hold at its worst corner.
+Run 11 is the closure at ``CANDIDATES`` = 9 in the working tree, whose sign-off run also wrote
+``runs/signoff.csv``.
+
+The layout pictures are written by ``flow/layout_image.py`` from the final GDS of each level
+(``selenga_cfe_small.png`` at 360 pixels wide for the README).
 
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC         Area mm2   Record
@@ -27,5 +32,7 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 07   8           sign-off   +0.376      0           +0.033      0         0           0.761      r07_make_signoff
 08   8           pair       +1.317      0           -1.625      0         0           0.0073     r08_pair_signoff
 09   8           sign-off   +0.376      0           +0.033      0         0           0.761      r09_make_signoff_final
+10   9           bench      n/a         n/a         n/a         n/a       n/a         n/a        r10_mutants
+11   9           sign-off   +0.388      0           +0.058      0         0           0.788      r11_closure_c9
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 

@@ -3,29 +3,30 @@ selenga_cfe,bench_cycles,6939
 selenga_cfe,bench_results_first_ns,21040
 selenga_cfe,bench_results_last_ns,64550
 selenga_cfe,bench_results_per_cycle,1
-selenga_cfe,cell_area_um2,760702
+selenga_cfe,cell_area_um2,787791
 selenga_cfe,core_area_um2,3.7916e+06
 selenga_cfe,die_area_um2,3.87545e+06
-selenga_cfe,excepted_endpoints,5410
+selenga_cfe,excepted_endpoints,5612
 selenga_cfe,exceptions,24
-selenga_cfe,hold_slack_ns,0.058498
+selenga_cfe,hold_slack_ns,0.057594
 selenga_cfe,max_delays_ns,10
 selenga_cfe,period_ns,10
-selenga_cfe,power_mw,57.5157
-selenga_cfe,setup_slack_ns,0.401293
-selenga_cfe,synth_cells,40515
-selenga_cfe,timed_endpoints,32366
-selenga_cfe,wire_length_um,2.82465e+06
+selenga_cfe,power_mw,58.8393
+selenga_cfe,setup_slack_ns,0.387926
+selenga_cfe,synth_cells,41794
+selenga_cfe,timed_endpoints,33004
+selenga_cfe,wire_length_um,3.04234e+06
 selenga_cfe_pair,bench_cycles,8539
 selenga_cfe_pair,cell_area_um2,7301.15
 selenga_cfe_pair,core_area_um2,8.04853e+06
 selenga_cfe_pair,die_area_um2,8.08384e+06
 selenga_cfe_pair,excepted_endpoints,16
 selenga_cfe_pair,exceptions,8
-selenga_cfe_pair,hold_slack_ns,-1.62455
+selenga_cfe_pair,hold_slack_ns,-1.83332
 selenga_cfe_pair,max_delays_ns,10
 selenga_cfe_pair,period_ns,10
-selenga_cfe_pair,power_mw,115.346
-selenga_cfe_pair,setup_slack_ns,1.31736
+selenga_cfe_pair,power_mw,117.908
+selenga_cfe_pair,setup_slack_ns,1.00971
+selenga_cfe_pair,synth_cells,350
 selenga_cfe_pair,timed_endpoints,1450
 selenga_cfe_pair,wire_length_um,46229.6
