@@ -16,11 +16,10 @@ feeds it from its TopMetal2 grid and abuts up to four copies in one row, so that
 runs through the row with no routing between the copies. The function and the ports are those of
 the Selenga-CFE Specification and the Selenga-CFE Interface.
 
-Every figure below names the run that made it. The figures come from run 09, a ``make signoff``
-from a clean checkout with ``CANDIDATES`` = 8, and from the views that its block flow produced.
-The netlist of the second RTL freeze, with ``CANDIDATES`` = 9 (Selenga-CFE Specification,
-section 11.1), has not been signed off yet. Its figures will replace those marked run 09, while
-the outline, the pins and the grid stay as they are.
+Every figure below names the run that made it. The figures come from run 12, a ``make signoff``
+from a clean checkout at ``CANDIDATES`` = 9, the netlist of the second RTL freeze (Selenga-CFE
+Specification, section 11.1), and from the views that its block flow produced. The outline, the
+pins and the grid are those fixed at the first freeze.
 
 2 Hand-off Views
 ================
@@ -56,9 +55,9 @@ are given in the table.
 ==========  ==========================  =============================
 Corner      Largest difference          Run
 ==========  ==========================  =============================
-slow        57.5 ps (clock to output)   run 09
-typical     45.5 ps (clock to output)   run 09
-fast        35.7 ps (clock to output)   run 09 (estimate, section 11)
+slow        67.6 ps (clock to output)   run 12
+typical     53.6 ps (clock to output)   run 12
+fast        40.2 ps (clock to output)   run 12 (estimate, section 11)
 ==========  ==========================  =============================
 
 The mode constraints take their port budgets from the mean clock arrival of the block's own
@@ -77,11 +76,12 @@ origin at the die's lower left corner.
 ==========================  =========================  ===================================
 Quantity                    Value                      Run
 ==========================  =========================  ===================================
-Die (w x h)                 1,761.60 x 2,199.96 um     fixed at the first freeze, run 09
-Core (w x h)                1,741.44 x 2,177.28 um     fixed at the first freeze, run 09
-Ring, west and east         10.08 um                   fixed at the first freeze, run 09
-Ring, south and north       11.34 um                   fixed at the first freeze, run 09
-Utilization, routed         55.9%                      run 09
+Die (w x h)                 1,761.60 x 2,199.96 um     fixed at the first freeze, run 12
+Core (w x h)                1,741.44 x 2,177.28 um     fixed at the first freeze, run 12
+Ring, west and east         10.08 um                   fixed at the first freeze, run 12
+Ring, south and north       11.34 um                   fixed at the first freeze, run 12
+Utilization, floorplan      52.36%                     run 12
+Utilization, routed         56.6%                      run 12
 ==========================  =========================  ===================================
 
 3.2 Pin sides
@@ -99,7 +99,7 @@ South    179    Metal4     604.64 to 1,026.40      AHB, IQ, clocks and resets, r
 North    none
 =======  =====  =========  ======================  ================================================
 
-The pins are those of run 09, and the pin rules are fixed settings of the block flow.
+The pins are those of run 12, and the pin rules are fixed settings of the block flow.
 
 On the south edge the groups run from west to east in the order AHB, IQ, ``hresetn``,
 ``hclk``, ``clk_cf``, ``rst_cf_n``, results and scan, at a pitch of 1.92 um with 20 um between
@@ -144,12 +144,12 @@ its own clock tree driving both copies.
 ==================  ===========  ===========  ========
 Link across a seam  Setup (ns)   Hold (ns)    Run
 ==================  ===========  ===========  ========
-slow                +7.268       +0.978       run 09
-fast                +8.708       +0.312       run 09 (estimate, section 11)
+slow                +6.988       +1.115       run 12
+fast                +8.610       +0.380       run 12 (estimate, section 11)
 ==================  ===========  ===========  ========
 
 All 137 bits of the pair are joined by abutment with no added routing, and the pair's DRC
-passed with the two copies touching (run 09), so abutted copies need no gap between them.
+passed with the two copies touching (run 12), so abutted copies need no gap between them.
 
 5 Clocks
 ========
@@ -166,12 +166,12 @@ of skew at slow.
 =========  =========  ======  ================  ==============  =========  =============================
 Clock      Corner     Sinks   Insertion (ns)    Earliest (ns)   Skew (ns)  Run
 =========  =========  ======  ================  ==============  =========  =============================
-clk_cf     slow       5,457   2.192             1.728           0.464      run 09
-clk_cf     typical    5,457   1.417             1.103           0.314      run 09
-clk_cf     fast       5,457   0.949             0.734           0.215      run 09 (estimate, section 11)
-hclk       slow       197     1.059             0.879           0.180      run 09
-hclk       typical    197     0.653             0.537           0.116      run 09
-hclk       fast       197     0.418             0.344           0.074      run 09 (estimate, section 11)
+clk_cf     slow       5,558   2.511             2.029           0.482      run 12
+clk_cf     typical    5,558   1.643             1.295           0.348      run 12
+clk_cf     fast       5,558   1.109             0.860           0.249      run 12 (estimate, section 11)
+hclk       slow       197     1.063             0.868           0.195      run 12
+hclk       typical    197     0.655             0.532           0.123      run 12
+hclk       fast       197     0.419             0.342           0.077      run 12 (estimate, section 11)
 =========  =========  ======  ================  ==============  =========  =============================
 
 The Liberty models carry the same trees as minimum and maximum clock-tree arcs on ``clk_cf`` and
@@ -216,9 +216,9 @@ table.
 =========  =============  ==============  =============================
 Corner     clk_cf (ns)    hclk (ns)       Run
 =========  =============  ==============  =============================
-slow       1.858          0.925           run 09
-typical    1.180          0.567           run 09
-fast       0.793          0.363           run 09 (estimate, section 11)
+slow       2.109          0.916           run 12
+typical    1.377          0.562           run 12
+fast       0.954          0.361           run 12 (estimate, section 11)
 =========  =============  ==============  =============================
 
 6.2 Input hold at the models
@@ -233,22 +233,23 @@ cells. The table gives the largest hold arc of each port group.
 ======================  ===========  ===========  ===========  ==============================
 Port group              Slow (ns)    Typ (ns)     Fast (ns)    Run
 ======================  ===========  ===========  ===========  ==============================
-``scan_in``             1.191        0.787        0.537        run 09, fast an estimate
-``res_ready``           1.156        0.748        0.503        run 09, fast an estimate
-``scan_en``             1.019        0.656        0.448        run 09, fast an estimate
-``bm_in_*``             0.881        0.601        0.415        run 09, fast an estimate
-``iq_*``                0.852        0.550        0.365        run 09, fast an estimate
-``scan_mode``           0.538        0.386        0.279        run 09, fast an estimate
-AHB inputs              0.480        0.289        0.189        run 09, fast an estimate
-``hresetn``             0.430        0.271        0.174        run 09, fast an estimate
+``scan_in``             1.394        0.952        0.674        run 12, fast an estimate
+``iq_*``                1.245        0.845        0.589        run 12, fast an estimate
+``bm_in_*``             1.137        0.790        0.557        run 12, fast an estimate
+``scan_mode``           1.078        0.774        0.565        run 12, fast an estimate
+``res_ready``           1.025        0.684        0.461        run 12, fast an estimate
+``scan_en``             0.637        0.499        0.390        run 12, fast an estimate
+AHB inputs              0.278        0.182        0.125        run 12, fast an estimate
+``hresetn``             -0.095       -0.031       0.001        run 12, fast an estimate
 ======================  ===========  ===========  ===========  ==============================
 
 The pair shows what happens when this hold is left out. It has no registers of its own, so its
 input budgets count from the ideal clock at its ports, and the sign-off run reads hold at its
-inputs against the block models as -1.62 ns at slow, -1.08 ns at typical and -0.75 ns at fast
-(an estimate), worst at ``scan_in[7]`` of the west copy (run 09, the same as run 08). Flat timing
-of the pair against the blocks' registers met hold at every port, by 0.253 ns at slow and
-0.071 ns at fast (an estimate), both at the AHB inputs (run 09).
+inputs against the block models as -1.83 ns at slow, -1.25 ns at typical and -0.89 ns at fast
+(an estimate), worst at ``scan_in[1]`` of the west copy (run 12), while the blocks' registers see
+``clk_cf`` 2.58 ns after the pair's clock port at slow. Flat timing of the pair against the
+blocks' registers met hold at every port, by 0.414 ns at slow and 0.079 ns at fast (an
+estimate), both at ``scan_in`` (run 12).
 
 7 Power
 =======
@@ -292,11 +293,11 @@ The static IR drop is limited to 3% of the supply per rail, shared as 2.5% insid
 ===========================  ========  ==================  ==================  ========
 Part                         Limit     Worst drop, VDD     Worst drop, VSS     Run
 ===========================  ========  ==================  ==================  ========
-Block, fed at its points     2.5%      0.124% (1.48 mV)    0.110% (1.32 mV)    run 09
-Pair grid above the blocks   0.5%      0.024% (0.29 mV)    0.027% (0.32 mV)    run 09
+Block, fed at its points     2.5%      0.094% (1.13 mV)    0.098% (1.17 mV)    run 12
+Pair grid above the blocks   0.5%      0.024% (0.29 mV)    0.027% (0.32 mV)    run 12
 ===========================  ========  ==================  ==================  ========
 
-The block draws 57.6 mW on the sign-off workload (run 09). The pair's analysis counts each copy at
+The block draws 58.8 mW on the sign-off workload (run 12). The pair's analysis counts each copy at
 the power of its own run.
 
 7.4 TopMetal2 rules
@@ -305,7 +306,7 @@ the power of its own run.
 Two rules of the kit shape the chip grid over the block:
 
 - TM2.bR: TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um and
-  they run side by side for more than 50 um. The pair's grid keeps at least 13.16 um (run 09).
+  they run side by side for more than 50 um. The pair's grid keeps at least 13.16 um (run 12).
 - Slt.c.TM2: solid TopMetal2 may be at most 30 um wide without a slit. The pair joins its channel
   grid to the straps over the blocks with ladders of two 10 um bars and rungs, since a solid
   41 um bridge broke this rule (run 07).
@@ -360,13 +361,15 @@ has a budget of 10 ns on a 50 ns period. The chains are given in the table.
 =======  ==========  =======  ========
 Chain    Clock       Length   Run
 =======  ==========  =======  ========
-0 to 6   ``clk_cf``  680      run 09
-7        ``clk_cf``  673      run 09
-8        ``hclk``    197      run 09
+0, 4     ``clk_cf``  692      run 12
+1 to 3   ``clk_cf``  693      run 12
+5, 6     ``clk_cf``  693      run 12
+7        ``clk_cf``  685      run 12
+8        ``hclk``    197      run 12
 =======  ==========  =======  ========
 
-The 5,630 scan flip-flops are all on a chain, and a flush of every chain on the final netlist
-passed with no miss (run 09). Each chain ends on the register of its clock nearest its
+The 5,731 scan flip-flops are all on a chain, and a flush of every chain on the final netlist
+passed with no miss (run 12). Each chain ends on the register of its clock nearest its
 ``scan_out`` pin. The order of every chain, by instance name of the final netlist, is in
 ``build/selenga_cfe/scan_chains.txt``, written by the block flow.
 
@@ -374,7 +377,7 @@ passed with no miss (run 09). Each chain ends on the register of its clock neare
 =======================
 
 The block routes its signals on Metal2 to TopMetal1 and uses Metal1 for its cell rails. The
-abstract obstructs Metal1 to TopMetal1 whole, from (0, 0) to (1,761.60, 2,189.25) um (run 09),
+abstract obstructs Metal1 to TopMetal1 whole, from (0, 0) to (1,761.60, 2,189.25) um (run 12),
 so that the chip routes nothing over the block below TopMetal2. The obstruction stops 10.71 um
 short of the north edge, and the chip should still treat the whole outline as blocked on these
 layers. TopMetal2 is free for the chip grid of section 7.2 under the rules of section 7.4. The
@@ -398,32 +401,28 @@ fast       fast_1p32V_m40C      fast_1p32V_m55C      estimates
 
 Every fast figure in these notes comes from a session that read the -55 C SRAM view, and is marked
 as an estimate. This covers the fast clock figures, the fast hold arcs and the fast Liberty model.
-The block's hold margin at fast, +0.033 ns in every mode (run 09), is the smallest of its
+The block's hold margin at fast, +0.058 ns in both modes (run 12), is the smallest of its
 sign-off and rests on the same view.
 
 12 Known Limits and Open Items
 ==============================
 
-The block ``selenga_cfe`` is signed off (run 09). The pair ``selenga_cfe_pair`` is not, and the
+The block ``selenga_cfe`` is signed off (run 12). The pair ``selenga_cfe_pair`` is not, and the
 items below stay open.
 
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
-Figures at ``CANDIDATES`` = 9      The netlist of the second freeze has not been signed off. The
-                                   figures of these notes are those of ``CANDIDATES`` = 8.
-Hold at the pair inputs            Open (tool). -1.62 ns at slow and -0.75 ns at fast (an
-                                   estimate) against the block models (run 09). Flat timing met
+Hold at the pair inputs            Open (tool). -1.83 ns at slow and -0.89 ns at fast (an
+                                   estimate) against the block models (run 12). Flat timing met
                                    every port hold.
                                    The chip must give the hold of section 6.2.
 Parasitics of the abutted nets     Open (tool). The 411 nets joined by abutment have no wire to
-                                   extract. Flat timing times the seam (section 4.2).
+                                   extract (run 12). Flat timing times the seam (section 4.2).
 Port buffers of the bm ports       Open (tool). The 274 ``bm_in`` and ``bm_out`` ports meet a
                                    port buffer inside the block, which the model does not show.
-Pair size                          The locked limits of the pair plan no cell count, so its size
-                                   check has no bar.
 Block cell count                   The locked limits plan 64,000 cells where the specification
-                                   plans about 32,000. Synthesis gives 40,515 cells (run 09).
+                                   plans about 32,000. Synthesis gives 41,794 cells (run 12).
 Fast SRAM view                     Fast figures rest on the -55 C SRAM view (section 11).
 =================================  =============================================================
 
