@@ -426,6 +426,11 @@ Block cell count                   The locked limits plan 64,000 cells where the
 Fast SRAM view                     Fast figures rest on the -55 C SRAM view (section 11).
 =================================  =============================================================
 
-An antenna deck derived from the kit's with the diode credit removed found one net inside the
-block at a cumulative Metal4 ratio of 200.4 against 200 and none at the block's edges (run 07).
-It is not part of the sign-off.
+The kit's antenna deck found no marker in the block's final GDS (run 12). A copy of that deck
+with its diode credit removed, run as a probe on the block and on the pair, marks the gates
+behind seven SRAM address inputs on six nets inside the block, ``B_ADDR[2]``, ``B_ADDR[3]`` of
+``u_neighbor.u_macro``, ``B_ADDR[2]`` of ``u_state1.u_macro``, ``B_ADDR[2]``, ``B_ADDR[5]``,
+``B_ADDR[6]`` of ``u_state3.u_macro`` and ``A_ADDR[2]`` of ``u_state2.u_macro``, at cumulative
+ratios of 213 to 277 against 200 on Metal2 and Metal4 wiring, the SRAMs' own pin wiring
+included, and nothing at the block's edges or in the pair (run 12). The probe is not part of the
+sign-off, and the layout was not changed for it. Diodes beside these SRAM pins would clear it.

@@ -15,7 +15,8 @@ corner), and run 07 is ``make signoff`` from a clean checkout, which covers both
 repeats run 07 at the final commit. Run 08
 is the pair's own sign-off, whose slacks are timed with the block models, hold at its worst corner.
 Run 11 is the closure at ``CANDIDATES`` = 9 in the working tree, whose sign-off run also wrote
-``runs/signoff.csv``.
+``runs/signoff.csv``. Run 12 is ``make signoff`` from a clean checkout at 9, with the antenna
+probe on its GDS.
 
 The layout pictures are written by ``flow/layout_image.py`` from the final GDS of each level
 (``selenga_cfe_small.png`` at 360 pixels wide for the README).
@@ -34,5 +35,6 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 09   8           sign-off   +0.376      0           +0.033      0         0           0.761      r09_make_signoff_final
 10   9           bench      n/a         n/a         n/a         n/a       n/a         n/a        r10_mutants
 11   9           sign-off   +0.388      0           +0.058      0         0           0.788      r11_closure_c9
+12   9           sign-off   +0.388      0           +0.058      0         0           0.788      r12_make_signoff_c9
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 
