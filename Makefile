@@ -10,7 +10,7 @@ PAIR       := selenga_cfe_pair
 BUILD      := build
 
 .PHONY: ci test model-test cases cases-check function flow-ci early check-floorplan \
-        synth place pair-synth views signoff clean
+        synth place pair-synth views signoff signoff-steps-selftest clean
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -19,7 +19,7 @@ BUILD      := build
 test: ci
 
 ci: model-test cases-check xcheck xcheck-selftest function flow-ci early check-floorplan \
-    power-sources-check power-sources-selftest
+    power-sources-check power-sources-selftest signoff-steps-selftest
 
 model-test:
 	$(PYTHON) -m pytest model -q
@@ -70,6 +70,10 @@ views:
 # runs whose inputs were built, and the summary lists those that failed.
 signoff:
 	$(PYTHON) tests/signoff_steps.py
+
+# The rule for an accepted OPEN verdict refuses bad pending lists
+signoff-steps-selftest:
+	$(PYTHON) tests/signoff_steps.py --selftest
 
 clean:
 	rm -rf $(BUILD)/$(BLOCK) $(BUILD)/$(PAIR) $(BUILD)/cases $(BUILD)/signoff

@@ -18,8 +18,9 @@ the Selenga-CFE Specification and the Selenga-CFE Interface.
 
 Every figure below names the run that made it. The figures come from run 12, a ``make signoff``
 from a clean checkout at ``CANDIDATES`` = 9, the netlist of the second RTL freeze (Selenga-CFE
-Specification, section 11.1), and from the views that its block flow produced. The outline, the
-pins and the grid are those fixed at the first freeze.
+Specification, section 11.1), and from the views that its block flow produced. Run 13, the same
+from a clean checkout of release 1.0 (commit 84a4acf), gave the same netlist and figures. The
+outline, the pins and the grid are those fixed at the first freeze.
 
 2 Hand-off Views
 ================

@@ -47,9 +47,9 @@ leaves the throughput unchanged. The block is hardened with ``CANDIDATES`` = 9, 
 that supports 4:5 (section 11.1).
 
 The hand-off sheet estimates about 32,000 placed cells. At 9 candidates the sign-off run of the
-final layout (run 11) counts 33,078 logic cells and 45,218 placed standard cells, fill and taps
-excluded. The placed count adds what the implementation inserts beside the logic, counted by
-instance in the final database:
+final layout (runs 11, 12 and 13) counts 33,078 logic cells and 45,218 placed standard cells,
+fill and taps excluded. The placed count adds what the implementation inserts beside the
+logic, counted by instance in the final database:
 
 =====================================  ======
 Inserted cells                         Count
@@ -573,7 +573,8 @@ planned 32,000 cells that keeps 4:5. The outline did not move, so the row's floo
 origins of section 11.2 stay as they were. The flow takes the core and the die as fixed settings,
 and the added cells raise the utilization at floorplan from 52% to 52.36%.
 
-The table gives the outline and both netlists after scan replacement.
+The table gives the outline and both netlists after scan replacement, from the floorplan report
+of the block flow (run 09 at 8 candidates, runs 12 and 13 at 9).
 
 ==================================  ===========================  ===========================
 Quantity                            First freeze, 8 candidates   Second freeze, 9 candidates

@@ -16,7 +16,8 @@ repeats run 07 at the final commit. Run 08
 is the pair's own sign-off, whose slacks are timed with the block models, hold at its worst corner.
 Run 11 is the closure at ``CANDIDATES`` = 9 in the working tree, whose sign-off run also wrote
 ``runs/signoff.csv``. Run 12 is ``make signoff`` from a clean checkout at 9, with the antenna
-probe on its GDS.
+probe on its GDS. Run 13 is ``make signoff`` from a clean checkout of release 1.0 (commit
+84a4acf), and run 14 its sign-off run with the release bars.
 
 The layout pictures are written by ``flow/layout_image.py`` from the final GDS of each level
 (``selenga_cfe_small.png`` at 360 pixels wide for the README).
@@ -36,5 +37,7 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 10   9           bench      n/a         n/a         n/a         n/a       n/a         n/a        r10_mutants
 11   9           sign-off   +0.388      0           +0.058      0         0           0.788      r11_closure_c9
 12   9           sign-off   +0.388      0           +0.058      0         0           0.788      r12_make_signoff_c9
+13   9           sign-off   +0.388      0           +0.058      0         0           0.788      r13_make_signoff_release
+14   9           release    +0.388      0           +0.058      0         0           0.788      r14_release
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 

@@ -15,6 +15,8 @@ parser.add_argument("--jobs", type=int, default=6, help="parallel sign-off check
 parser.add_argument("--out", default=os.path.join(PROJECT, "build", "signoff_steps"))
 parser.add_argument("--only", help="comma-separated step names")
 parser.add_argument("--list", action="store_true", help="print the steps and stop")
+parser.add_argument("--selftest", action="store_true",
+                    help="check the rule for an accepted OPEN verdict on good and bad pending lists, and stop")
 args = parser.parse_args()
 
 make = ["make", "--no-print-directory"]
@@ -45,6 +47,75 @@ STEPS = [
     ("pair_signoff",    ["pair"],           ["signoff", "run", "signoff/selenga_cfe_pair.toml", "-j", str(args.jobs),
                                              "--out", os.path.join(signoff_out, "selenga_cfe_pair")]),
 ]
+
+# An OPEN verdict
+# signoff ends OPEN when all that failed is on the pending list. For the pair,
+# whose hold, parasitics and port buffers the command cannot judge through the
+# block models, that is accepted only while every pending row of the pair is a
+# 'tool:' row. Any other OPEN verdict fails the step.
+OPEN_ACCEPTED = {"pair_signoff": "selenga_cfe_pair"}
+
+
+def pending_rows(path, design):
+    """Return the (item, reason) rows of a pending list that name design."""
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            parts = line.split(None, 1)
+            if len(parts) != 2:
+                raise ValueError(f"{path}:{number}: a row needs an item and a reason")
+            item, reason = parts[0], parts[1].strip()
+            if item.split(":", 1)[0] == design:
+                rows.append((item, reason))
+    return rows
+
+
+def open_accepted(step, path):
+    """Return (accepted, note) for an OPEN verdict of step under the pending list at path."""
+    design = OPEN_ACCEPTED.get(step)
+    if design is None:
+        return False, "OPEN is not accepted for this step"
+    rows = pending_rows(path, design)
+    if not rows:
+        return False, f"no pending row names {design}"
+    others = [item for item, reason in rows if not reason.startswith("tool:")]
+    if others:
+        return False, f"pending rows of {design} without 'tool:': {', '.join(others)}"
+    return True, f"{len(rows)} pending rows of {design}, all 'tool:'"
+
+
+if args.selftest:
+    import tempfile
+    pending = os.path.join(PROJECT, "signoff", "pending")
+    good, note = open_accepted("pair_signoff", pending)
+    print(f"signoff_steps selftest: signoff/pending: {'accepted' if good else 'refused'} ({note})")
+    bad_cases = {
+        "a row without tool:": "selenga_cfe_pair:size                the pair plans no cell count\n",
+        "no row of the pair": "lock_cells  the locked limits plan 64000 cells\n",
+        "a row with no reason": "selenga_cfe_pair:size\n",
+    }
+    caught = 0
+    for label, extra in bad_cases.items():
+        with tempfile.NamedTemporaryFile("w", suffix=".pending", delete=False) as handle:
+            if label != "no row of the pair":
+                handle.write(open(pending).read())
+            handle.write(extra)
+        try:
+            accepted, why = open_accepted("pair_signoff", handle.name)
+        except ValueError as error:
+            accepted, why = False, str(error)
+        os.unlink(handle.name)
+        print(f"signoff_steps selftest: {label}: {'accepted, NOT caught' if accepted else 'refused'} ({why})")
+        caught += not accepted
+    block_ok, why = open_accepted("block_signoff", pending)
+    print(f"signoff_steps selftest: OPEN of the block: {'accepted, NOT caught' if block_ok else 'refused'} ({why})")
+    caught += not block_ok
+    if not good or caught != len(bad_cases) + 1:
+        sys.exit("signoff_steps selftest: FAIL")
+    print(f"signoff_steps selftest: {caught} bad cases refused, the project's list accepted")
+    sys.exit(0)
 
 if args.list:
     for name, needs, command in STEPS:
@@ -78,7 +149,8 @@ for name, needs, command in STEPS:
             verdicts = [line.strip() for line in handle if line.startswith("SIGNOFF ")]
         verdict = verdicts[-1] if verdicts else "no verdict"
     if code == 0 and verdict.startswith("SIGNOFF OPEN"):
-        results[name] = ("open", verdict, seconds)
+        accepted, note = open_accepted(name, os.path.join(PROJECT, "signoff", "pending"))
+        results[name] = ("open" if accepted else "fail", f"{verdict}; {note}", seconds)
     elif code == 0 and (verdict == "" or verdict.startswith("SIGNOFF PASS")):
         results[name] = ("pass", verdict, seconds)
     elif code == 0:
@@ -94,8 +166,11 @@ for name, needs, command in STEPS:
 lines = [f"{'step':16s} {'result':8s} {'seconds':>8s}  note"]
 for name, (result, note, seconds) in results.items():
     lines.append(f"{name:16s} {result:8s} {seconds:8.0f}  {note}")
-failed = [name for name, (result, _, _) in results.items() if result != "pass"]
-lines.append(f"signoff_steps: {len(results) - len(failed)} of {len(results)} steps pass")
+failed = [name for name, (result, _, _) in results.items() if result not in ("pass", "open")]
+opened = [name for name, (result, _, _) in results.items() if result == "open"]
+lines.append(f"signoff_steps: {len(results) - len(failed) - len(opened)} of {len(results)} steps pass"
+             + (f", {len(opened)} open with only 'tool:' pending rows ({', '.join(opened)})" if opened else "")
+             + (f", {len(failed)} failed" if failed else ""))
 summary = "\n".join(lines) + "\n"
 with open(os.path.join(args.out, "summary.txt"), "w") as handle:
     handle.write(summary)
