@@ -18,8 +18,11 @@ BUILD      := build
 
 test: ci
 
-ci: model-test cases-check xcheck xcheck-selftest function flow-ci early check-floorplan \
-    power-sources-check power-sources-selftest signoff-steps-selftest
+.PHONY: function-block function-pair early-block early-pair
+
+# The steps below run side by side, each with its own log under build/ci
+ci:
+	$(PYTHON) tests/ci_steps.py
 
 model-test:
 	$(PYTHON) -m pytest model -q
@@ -33,16 +36,28 @@ cases-check:
 	$(PYTHON) tests/gen_cases.py --out $(BUILD)/cases
 	diff -r tests/cases $(BUILD)/cases
 
-function:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/$(PAIR).toml --only design,bench,coverage
+# A signoff run takes every core unless SIGNOFF_CORES is set
+SIGNOFF_CORES ?=
+CORES_OPTION   = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
+function: function-block function-pair
+
+function-block:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants $(CORES_OPTION)
+
+function-pair:
+	signoff run signoff/$(PAIR).toml --only design,bench,coverage $(CORES_OPTION)
 
 flow-ci:
 	$(MAKE) -C flow ci-place CANDIDATES=$(CANDIDATES)
 
-early: pair-synth
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/$(BLOCK)/6_1_global_place.odb
-	signoff run signoff/$(PAIR).toml --early $(BUILD)/$(PAIR)/1_synth.v
+early: early-block early-pair
+
+early-block:
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/$(BLOCK)/6_1_global_place.odb $(CORES_OPTION)
+
+early-pair: pair-synth
+	signoff run signoff/$(PAIR).toml --early $(BUILD)/$(PAIR)/1_synth.v $(CORES_OPTION)
 
 check-floorplan:
 	$(MAKE) -C flow check-floorplan check-floorplan-selftest
