@@ -10,7 +10,7 @@ PAIR       := selenga_cfe_pair
 BUILD      := build
 
 .PHONY: ci test model-test cases cases-check function flow-ci early check-floorplan \
-        synth place pair-synth views signoff signoff-steps-selftest clean
+        synth place pair-synth views antenna-probe-release signoff signoff-steps-selftest clean
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -80,6 +80,13 @@ pair-synth:
 # Hand-off views of the routed block, with the file-set and Liberty checks
 views:
 	$(MAKE) -C flow/views all check-views check-views-selftest check-liberty
+
+# Strict antenna probe: it must fail on release 1.0 and pass on the ECO and
+# on the pair built from the views of 1.1
+include flow/antenna_probe.mk
+
+antenna-probe-release:
+	$(MAKE) antenna-probe-selftest ANTENNA_OUT=$(BUILD)/antenna_probe/release
 
 # Both levels from RTL to GDS, then sign-off and the own checks. Every step
 # runs whose inputs were built, and the summary lists those that failed.
