@@ -29,17 +29,17 @@ GRID_ODB ?= build/selenga_cfe/6_1_global_place.odb
 
 # Rewrites the generated [power] section of the block sign-off
 power-sources:
-	openroad -python -exit flow/power_sources.py $(GRID_ODB) signoff/selenga_cfe.toml
+	openroad -python -exit flow/power_sources.py $(GRID_ODB) signoff/selenga_cfe_block.toml
 
 power-sources-check:
-	openroad -python -exit flow/power_sources.py $(GRID_ODB) signoff/selenga_cfe.toml --check
+	openroad -python -exit flow/power_sources.py $(GRID_ODB) signoff/selenga_cfe_block.toml --check
 
 # One feed point moved by half a micron must fail the check
 power-sources-selftest:
 	mkdir -p build/checks/power_sources
 	sed '0,/^  \["TopMetal1", \([0-9.]*\), \([0-9]*\)\.500\]/s//  ["TopMetal1", \1, \2.000]/' \
-	  signoff/selenga_cfe.toml > build/checks/power_sources/moved.toml
-	! cmp -s signoff/selenga_cfe.toml build/checks/power_sources/moved.toml
+	  signoff/selenga_cfe_block.toml > build/checks/power_sources/moved.toml
+	! cmp -s signoff/selenga_cfe_block.toml build/checks/power_sources/moved.toml
 	! openroad -python -exit flow/power_sources.py $(GRID_ODB) build/checks/power_sources/moved.toml --check
 	@echo "power-sources selftest: the moved feed point is caught"
 
