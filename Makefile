@@ -10,7 +10,8 @@ PAIR       := selenga_cfe_pair
 BUILD      := build
 
 .PHONY: ci test model-test cases cases-check function flow-ci early check-floorplan \
-        synth place pair-synth views antenna-probe-release signoff signoff-steps-selftest clean
+        synth place pair-synth eco1 views views-1.0 antenna-probe-release antenna-probe-eco1 \
+        antenna-probe-pair-eco1 signoff signoff-steps-selftest clean
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -77,9 +78,20 @@ place:
 pair-synth:
 	$(MAKE) -C flow/pair synth
 
-# Hand-off views of the routed block, with the file-set and Liberty checks
+# ECO 1 on the routed block of release 1.0
+eco1:
+	$(MAKE) -C eco all
+
+# Hand-off views of release 1.1 from the ECO's database, and of release 1.0
+# from the block flow's, with the file-set and Liberty checks
+VIEW_CHECKS := all check-views check-views-selftest check-liberty
+
 views:
-	$(MAKE) -C flow/views all check-views check-views-selftest check-liberty
+	$(MAKE) -C flow/views $(VIEW_CHECKS) BLOCK_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK)_eco1
+
+views-1.0:
+	$(MAKE) -C flow/views $(VIEW_CHECKS) BLOCK_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK) \
+	  VIEWS_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK)_views_1.0 VIEWS_SCRATCH=$(CURDIR)/$(BUILD)/views_scratch_1.0
 
 # Strict antenna probe: it must fail on release 1.0 and pass on the ECO and
 # on the pair built from the views of 1.1
@@ -87,6 +99,14 @@ include flow/antenna_probe.mk
 
 antenna-probe-release:
 	$(MAKE) antenna-probe-selftest ANTENNA_OUT=$(BUILD)/antenna_probe/release
+
+antenna-probe-eco1:
+	$(MAKE) antenna-probe-block ANTENNA_OUT=$(BUILD)/antenna_probe/eco1 \
+	  ANTENNA_BLOCK_GDS=$(BUILD)/$(BLOCK)_eco1/7_final.gds ANTENNA_BLOCK_ODB=$(BUILD)/$(BLOCK)_eco1/7_final.odb
+
+antenna-probe-pair-eco1:
+	$(MAKE) antenna-probe-pair ANTENNA_OUT=$(BUILD)/antenna_probe/pair \
+	  ANTENNA_PAIR_BLOCK_ODB=$(BUILD)/$(BLOCK)_eco1/7_final.odb
 
 # Both levels from RTL to GDS, then sign-off and the own checks. Every step
 # runs whose inputs were built, and the summary lists those that failed.
@@ -98,4 +118,4 @@ signoff-steps-selftest:
 	$(PYTHON) tests/signoff_steps.py --selftest
 
 clean:
-	rm -rf $(BUILD)/$(BLOCK) $(BUILD)/$(PAIR) $(BUILD)/cases $(BUILD)/signoff
+	rm -rf $(BUILD)/$(BLOCK) $(BUILD)/$(BLOCK)_eco1 $(BUILD)/$(PAIR) $(BUILD)/cases $(BUILD)/signoff

@@ -18,10 +18,13 @@ gds   = "$results/6_final.gds"
 # Macros
 # ---------------------------------------------------------------------------
 
+# Views of release 1.1, built from the database of ECO 1, whose own sign-off
+# run is the one that the levels check reads
 [[macro]]
-name = "selenga_cfe"
-lef  = "build/selenga_cfe_views/selenga_cfe.lef"
-gds  = "build/selenga_cfe_views/selenga_cfe.gds"
+name   = "selenga_cfe"
+lef    = "build/selenga_cfe_views/selenga_cfe.lef"
+gds    = "build/selenga_cfe_views/selenga_cfe.gds"
+report = "build/signoff/selenga_cfe_eco1/report.json"
 
 [macro.lib]
 slow    = "build/selenga_cfe_views/selenga_cfe_slow_1p08V_125C.lib"

@@ -11,7 +11,9 @@ import time
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 parser = argparse.ArgumentParser(description="Build both levels to GDS and run sign-off and the own checks.")
-parser.add_argument("--jobs", type=int, default=6, help="parallel sign-off checks")
+parser.add_argument("--jobs", type=int, default=6, help="parallel checks of each sign-off run")
+parser.add_argument("--cores", type=int, default=len(os.sched_getaffinity(0)),
+                    help="cores for all running steps together (default: the cores of this machine)")
 parser.add_argument("--out", default=os.path.join(PROJECT, "build", "signoff_steps"))
 parser.add_argument("--only", help="comma-separated step names")
 parser.add_argument("--list", action="store_true", help="print the steps and stop")
@@ -20,32 +22,48 @@ parser.add_argument("--selftest", action="store_true",
 args = parser.parse_args()
 
 make = ["make", "--no-print-directory"]
+pyroad = ["openroad", "-python", "-exit"]
 signoff_out = os.path.join(PROJECT, "build", "signoff")
 block = os.path.join(PROJECT, "build", "selenga_cfe")
+eco1 = os.path.join(PROJECT, "build", "selenga_cfe_eco1")
+
+
+def signoff_run(name, *extra):
+    return ["signoff", "run", f"signoff/{name}.toml", "-j", str(args.jobs),
+            "--out", os.path.join(signoff_out, name), *extra]
+
 
 # Steps
-# Each step names the steps that it needs. A step whose need failed is not
-# run, and counts as a failure.
+# Each step names the steps that it needs and the cores that it keeps busy.
+# A step starts once its needs have passed and its cores are free; a step
+# whose need failed is not run, and counts as a failure. The block flow, the
+# ECO and the views run at their own pinned thread counts.
 STEPS = [
-    ("block",           [],                 make + ["-C", "flow", "all"]),
-    ("floorplan",       ["block"],          make + ["-C", "flow", "check-floorplan", "ROUTED=1"]),
-    ("floorplan_self",  ["block"],          make + ["-C", "flow", "check-floorplan-selftest", "ROUTED=1",
-                                             "SELFTEST_DIR=" + os.path.join(PROJECT, "build", "checks", "floorplan")]),
-    ("power_sources",   ["block"],          ["openroad", "-python", "-exit", "flow/power_sources.py",
-                                             os.path.join(block, "7_final.odb"), "signoff/selenga_cfe.toml",
-                                             "--check"]),
-    ("scan_shift",      ["block"],          make + ["scan-shift", "scan-shift-selftest"]),
-    ("xcheck",          [],                 make + ["xcheck", "xcheck-selftest"]),
-    ("formal",          [],                 make + ["formal", "formal-selftest"]),
-    ("block_signoff",   ["block"],          ["signoff", "run", "signoff/selenga_cfe.toml", "-j", str(args.jobs),
-                                             "--out", os.path.join(signoff_out, "selenga_cfe")]),
-    ("views",           ["block"],          make + ["views"]),
-    ("liberty_self",    ["views"],          make + ["-C", "flow/views", "check-liberty-selftest"]),
-    ("pair",            ["views"],          make + ["-C", "flow/pair", "all"]),
-    ("pair_self",       ["pair"],           make + ["-C", "flow/pair", "selftest"]),
-    ("flat_timing",     ["pair"],           make + ["-C", "flow/pair", "flat-timing"]),
-    ("pair_signoff",    ["pair"],           ["signoff", "run", "signoff/selenga_cfe_pair.toml", "-j", str(args.jobs),
-                                             "--out", os.path.join(signoff_out, "selenga_cfe_pair")]),
+    # name              needs                       cores  command
+    ("block",           [],                         8,     make + ["-C", "flow", "all"]),
+    ("floorplan",       ["block"],                  1,     make + ["-C", "flow", "check-floorplan", "ROUTED=1"]),
+    ("floorplan_self",  ["block"],                  1,     make + ["-C", "flow", "check-floorplan-selftest", "ROUTED=1",
+                                                            "SELFTEST_DIR=" + os.path.join(PROJECT, "build", "checks", "floorplan")]),
+    ("power_sources",   ["block"],                  1,     pyroad + ["flow/power_sources.py", os.path.join(block, "7_final.odb"),
+                                                                     "signoff/selenga_cfe_block.toml", "--check"]),
+    ("scan_shift",      ["block"],                  1,     make + ["scan-shift", "scan-shift-selftest"]),
+    ("xcheck",          [],                         1,     make + ["xcheck", "xcheck-selftest"]),
+    ("formal",          [],                         1,     make + ["formal", "formal-selftest"]),
+    ("block_signoff",   ["block"],                  args.jobs, signoff_run("selenga_cfe")),
+    ("antenna_release", ["block"],                  8,     make + ["antenna-probe-release"]),
+    ("eco1",            ["block"],                  8,     make + ["eco1"]),
+    ("eco1_sources",    ["eco1"],                   1,     pyroad + ["flow/power_sources.py", os.path.join(eco1, "7_final.odb"),
+                                                                     "signoff/selenga_cfe_block.toml", "--check"]),
+    ("eco1_signoff",    ["eco1"],                   args.jobs, signoff_run("selenga_cfe_eco1")),
+    ("eco1_antenna",    ["eco1"],                   8,     make + ["antenna-probe-eco1"]),
+    ("views",           ["eco1"],                   4,     make + ["views"]),
+    ("liberty_self",    ["views"],                  4,     make + ["-C", "flow/views", "check-liberty-selftest",
+                                                            "BLOCK_RESULTS=" + eco1]),
+    ("pair",            ["views"],                  4,     make + ["-C", "flow/pair", "all"]),
+    ("pair_self",       ["pair"],                   4,     make + ["-C", "flow/pair", "selftest"]),
+    ("flat_timing",     ["pair"],                   1,     make + ["-C", "flow/pair", "flat-timing"]),
+    ("pair_antenna",    ["pair"],                   8,     make + ["antenna-probe-pair-eco1"]),
+    ("pair_signoff",    ["pair", "eco1_signoff"],   args.jobs, signoff_run("selenga_cfe_pair")),
 ]
 
 # An OPEN verdict
@@ -118,31 +136,23 @@ if args.selftest:
     sys.exit(0)
 
 if args.list:
-    for name, needs, command in STEPS:
-        print(f"{name:16s} needs {','.join(needs) or '-':20s} {' '.join(command)}")
+    for name, needs, cores, command in STEPS:
+        print(f"{name:16s} needs {','.join(needs) or '-':22s} {cores:2d} cores  {' '.join(command)}")
     sys.exit(0)
 
-chosen = set(args.only.split(",")) if args.only else {name for name, _, _ in STEPS}
-unknown = chosen - {name for name, _, _ in STEPS}
+chosen = set(args.only.split(",")) if args.only else {name for name, _, _, _ in STEPS}
+unknown = chosen - {name for name, _, _, _ in STEPS}
 if unknown:
     sys.exit(f"signoff_steps: unknown steps {sorted(unknown)}")
 
 os.makedirs(os.path.join(args.out, "logs"), exist_ok=True)
 results = {}
-for name, needs, command in STEPS:
-    if name not in chosen:
-        continue
-    missing = [need for need in needs if results.get(need, ("pass",))[0] != "pass"]
-    if missing:
-        results[name] = ("not run", f"after {','.join(missing)}", 0.0)
-        print(f"{name}: not run, after {','.join(missing)}", flush=True)
-        continue
-    log = os.path.join(args.out, "logs", name + ".log")
-    start = time.time()
-    print(f"{name}: {' '.join(command)}", flush=True)
-    with open(log, "w") as handle:
-        code = subprocess.run(command, cwd=PROJECT, stdout=handle, stderr=subprocess.STDOUT).returncode
-    seconds = time.time() - start
+waiting = [step for step in STEPS if step[0] in chosen]
+running = {}
+free = args.cores
+
+
+def verdict_of(name, command, code, log, seconds):
     verdict = ""
     if command[0] == "signoff":
         with open(log) as handle:
@@ -150,21 +160,50 @@ for name, needs, command in STEPS:
         verdict = verdicts[-1] if verdicts else "no verdict"
     if code == 0 and verdict.startswith("SIGNOFF OPEN"):
         accepted, note = open_accepted(name, os.path.join(PROJECT, "signoff", "pending"))
-        results[name] = ("open" if accepted else "fail", f"{verdict}; {note}", seconds)
-    elif code == 0 and (verdict == "" or verdict.startswith("SIGNOFF PASS")):
-        results[name] = ("pass", verdict, seconds)
-    elif code == 0:
-        results[name] = ("fail", verdict, seconds)
-    else:
-        with open(log) as handle:
-            tail = [line.rstrip() for line in handle.readlines()[-12:]]
-        results[name] = ("fail", f"exit {code}, {verdict or 'see ' + os.path.relpath(log, PROJECT)}", seconds)
-        print("\n".join("    " + line for line in tail), flush=True)
-    print(f"{name}: {results[name][0]} ({seconds:.0f} s)", flush=True)
+        return ("open" if accepted else "fail", f"{verdict}; {note}", seconds)
+    if code == 0 and (verdict == "" or verdict.startswith("SIGNOFF PASS")):
+        return ("pass", verdict, seconds)
+    if code == 0:
+        return ("fail", verdict, seconds)
+    with open(log) as handle:
+        tail = [line.rstrip() for line in handle.readlines()[-12:]]
+    print("\n".join("    " + line for line in tail), flush=True)
+    return ("fail", f"exit {code}, {verdict or 'see ' + os.path.relpath(log, PROJECT)}", seconds)
+
+
+while waiting or running:
+    for step in list(waiting):
+        name, needs, cores, command = step
+        missing = [need for need in needs if need in chosen and need in results and results[need][0] != "pass"]
+        if missing:
+            waiting.remove(step)
+            results[name] = ("not run", f"after {','.join(missing)}", 0.0)
+            print(f"{name}: not run, after {','.join(missing)}", flush=True)
+            continue
+        taken = min(cores, args.cores)
+        if any(need in chosen and need not in results for need in needs) or taken > free:
+            continue
+        log = os.path.join(args.out, "logs", name + ".log")
+        handle = open(log, "w")
+        process = subprocess.Popen(command, cwd=PROJECT, stdout=handle, stderr=subprocess.STDOUT,
+                                   stdin=subprocess.DEVNULL)
+        running[process] = (name, command, taken, time.time(), log, handle)
+        waiting.remove(step)
+        free -= taken
+        print(f"{name}: {' '.join(command)}", flush=True)
+    if not running:
+        break
+    time.sleep(2)
+    for process in [process for process in running if process.poll() is not None]:
+        name, command, taken, start, log, handle = running.pop(process)
+        handle.close()
+        free += taken
+        results[name] = verdict_of(name, command, process.returncode, log, time.time() - start)
+        print(f"{name}: {results[name][0]} ({results[name][2]:.0f} s)", flush=True)
 
 # Summary
 lines = [f"{'step':16s} {'result':8s} {'seconds':>8s}  note"]
-for name, (result, note, seconds) in results.items():
+for name, (result, note, seconds) in sorted(results.items(), key=lambda item: [step[0] for step in STEPS].index(item[0])):
     lines.append(f"{name:16s} {result:8s} {seconds:8.0f}  {note}")
 failed = [name for name, (result, _, _) in results.items() if result not in ("pass", "open")]
 opened = [name for name, (result, _, _) in results.items() if result == "open"]
