@@ -35,7 +35,7 @@ BASE_DEF := $(BASE_RESULTS)/7_final.def
 all: gds
 jumpers: $(E)/eco1_1_jumpers.odb
 final: $(E)/7_final.odb
-gds:   $(E)/7_final.gds $(E)/layout.png
+gds:   $(E)/7_final.gds $(E)/layout.png $(E)/jumper.png
 
 $(E)/logs:
 	mkdir -p $@
@@ -58,6 +58,10 @@ $(E)/7_final.gds: $(E)/7_final.odb $(FLOW_DIR)/gds.py
 
 $(E)/layout.png: $(E)/7_final.gds $(FLOW_DIR)/layout_image.py
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py > $(LOG) 2>&1 || (tail -20 $(LOG); exit 1)
+
+# Three jumpers beside the address pins of u_state3.u_macro, for the run record
+$(E)/jumper.png: $(E)/7_final.gds $(ECO_DIR)/jumper_image.py
+	JUMPER_XY="1258.08 1468.5" $(KLAYOUT) -zz -r $(ECO_DIR)/jumper_image.py > $(LOG) 2>&1 || (tail -20 $(LOG); exit 1)
 
 clean:
 	rm -rf $(E)

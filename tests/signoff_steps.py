@@ -35,9 +35,12 @@ def signoff_run(name, *extra):
 
 # Steps
 # Each step names the steps that it needs and the cores that it keeps busy.
-# A step starts once its needs have passed and its cores are free; a step
-# whose need failed is not run, and counts as a failure. The block flow, the
-# ECO and the views run at their own pinned thread counts.
+# A step starts once its needs have passed and its cores are free, in the
+# order of the list; a step whose need failed is not run, and counts as a
+# failure. The block flow, the ECO and the views run at their own pinned
+# thread counts, and a sign-off run of -j 6 is counted as 5 cores, since
+# most of its checks wait on one tool at a time. The antenna deck asks for 8
+# threads but keeps about one core busy, so a probe counts 2.
 STEPS = [
     # name              needs                       cores  command
     ("block",           [],                         8,     make + ["-C", "flow", "all"]),
@@ -49,21 +52,21 @@ STEPS = [
     ("scan_shift",      ["block"],                  1,     make + ["scan-shift", "scan-shift-selftest"]),
     ("xcheck",          [],                         1,     make + ["xcheck", "xcheck-selftest"]),
     ("formal",          [],                         1,     make + ["formal", "formal-selftest"]),
-    ("block_signoff",   ["block"],                  args.jobs, signoff_run("selenga_cfe")),
-    ("antenna_release", ["block"],                  8,     make + ["antenna-probe-release"]),
-    ("eco1",            ["block"],                  8,     make + ["eco1"]),
+    ("eco1",            ["block"],                  4,     make + ["eco1"]),
+    ("block_signoff",   ["block"],                  5,     signoff_run("selenga_cfe")),
     ("eco1_sources",    ["eco1"],                   1,     pyroad + ["flow/power_sources.py", os.path.join(eco1, "7_final.odb"),
                                                                      "signoff/selenga_cfe_block.toml", "--check"]),
-    ("eco1_signoff",    ["eco1"],                   args.jobs, signoff_run("selenga_cfe_eco1")),
-    ("eco1_antenna",    ["eco1"],                   8,     make + ["antenna-probe-eco1"]),
-    ("views",           ["eco1"],                   4,     make + ["views"]),
-    ("liberty_self",    ["views"],                  4,     make + ["-C", "flow/views", "check-liberty-selftest",
+    ("eco1_signoff",    ["eco1"],                   5,     signoff_run("selenga_cfe_eco1")),
+    ("views",           ["eco1"],                   3,     make + ["views"]),
+    ("liberty_self",    ["views"],                  3,     make + ["-C", "flow/views", "check-liberty-selftest",
                                                             "BLOCK_RESULTS=" + eco1]),
-    ("pair",            ["views"],                  4,     make + ["-C", "flow/pair", "all"]),
-    ("pair_self",       ["pair"],                   4,     make + ["-C", "flow/pair", "selftest"]),
+    ("eco1_antenna",    ["eco1"],                   2,     make + ["antenna-probe-eco1"]),
+    ("antenna_release", ["block"],                  2,     make + ["antenna-probe-release"]),
+    ("pair",            ["views"],                  3,     make + ["-C", "flow/pair", "all"]),
+    ("pair_self",       ["pair"],                   3,     make + ["-C", "flow/pair", "selftest"]),
     ("flat_timing",     ["pair"],                   1,     make + ["-C", "flow/pair", "flat-timing"]),
-    ("pair_antenna",    ["pair"],                   8,     make + ["antenna-probe-pair-eco1"]),
-    ("pair_signoff",    ["pair", "eco1_signoff"],   args.jobs, signoff_run("selenga_cfe_pair")),
+    ("pair_antenna",    ["pair"],                   2,     make + ["antenna-probe-pair-eco1"]),
+    ("pair_signoff",    ["pair", "eco1_signoff"],   5,     signoff_run("selenga_cfe_pair")),
 ]
 
 # An OPEN verdict
