@@ -125,3 +125,34 @@ L6     Minor     No top-level target built the hand-off  ``make views`` builds t
                  make signoff, and no document told the  checks, and the integration       make signoff
                  chip team how to integrate the block.   notes serve the chip team.
 =====  ========  ======================================  ================================  ======================
+
+4 Review of Release 1.0
+=======================
+
+Release 1.0 was read again after its sign-off. The cases below were found and settled by ECO 1,
+which is released as 1.1 (run record r15_eco1). V1 changes only the wiring of the routed block.
+The RTL, constraints and flow stages of 1.0 are unchanged.
+
+=====  ========  ======================================  ================================  ======================
+Case   Severity  Failing case                            Fix                               Covered by
+=====  ========  ======================================  ================================  ======================
+V1     Serious   The kit's antenna deck without its      ECO 1 on the routed database of   antenna probe on the
+                 diode credit marks 18 gate shapes       1.0: a Metal5 jumper beside each  ECO's and the pair's
+                 behind nine SRAM address inputs on      of 13 SRAM pins of seven nets,    GDS, and its selftest
+                 eight nets, at cumulative ratios of     and a Metal3 link in place of a   on the GDS of 1.0;
+                 213 to 277 against 200. The flow's      Metal2 link on the tie net of     the ECO's sign-off
+                 check leaves out each SRAM pin's own    the BIST address pins. No cell    and release runs
+                 ratio (72 to 82 on Metal2), so it       is added or moved.
+                 passed them.
+V2     Minor     The flow had no ECO stage, so a late    ``make eco1`` runs scripted       the ECO's sign-off
+                 fix had no path that keeps the frozen   stages on the routed database of  run, with its
+                 database.                               1.0 into a folder of its own,     [frozen] table, and
+                                                         with a sign-off configuration     ``make signoff``
+                                                         of the same locked limits, a
+                                                         [frozen] table and its own
+                                                         targets.
+V3     Minor     ``make ci`` ran its steps one after     The steps run side by side        .ci/run on a clean
+                 another, so the block flow waited for   within the machine's cores, each  clone, timed
+                 the sign-off function runs.             with its own log, and the total
+                                                         follows the block flow alone.
+=====  ========  ======================================  ================================  ======================

@@ -16,19 +16,22 @@ feeds it from its TopMetal2 grid and abuts up to four copies in one row, so that
 runs through the row with no routing between the copies. The function and the ports are those of
 the Selenga-CFE Specification and the Selenga-CFE Interface.
 
-Every figure below names the run that made it. The figures come from run 12, a ``make signoff``
-from a clean checkout at ``CANDIDATES`` = 9, the netlist of the second RTL freeze (Selenga-CFE
-Specification, section 11.1), and from the views that its block flow produced. Run 13, the same
-from a clean checkout of release 1.0 (commit 84a4acf), gave the same netlist and figures. The
-outline, the pins and the grid are those fixed at the first freeze.
+Every figure below names the run that made it. The block is delivered as release 1.1, which
+is release 1.0 (commit 84a4acf) with ECO 1, a metal-only repair of the antenna rule at 13 SRAM
+address inputs (section 12). ECO 1 changes no cell, port, pin or placement of 1.0, and its timing
+equals that of 1.0 to the picosecond, so the figures of run 12, a ``make signoff`` from a clean
+checkout at ``CANDIDATES`` = 9, stand for both releases. Run 13, the same from a clean checkout
+of release 1.0, gave the same netlist and figures, and run 15 made ECO 1 and the views of 1.1.
+The outline, the pins and the grid are those fixed at the first freeze.
 
 2 Hand-off Views
 ================
 
-``make views`` builds the views from the routed block into ``build/selenga_cfe_views/``, checks
-that every file of the set is present and complete, and checks every boundary arc of the three
-Liberty models against the routed block at its corner. Each model and its SPEF are written in a
-session that reads the libraries of its own corner alone.
+``make views`` builds the views of release 1.1 from the ECO's database into
+``build/selenga_cfe_views/``, checks that every file of the set is present and complete, and
+checks every boundary arc of the three Liberty models against the routed block at its corner. Each model and its SPEF are written in a
+session that reads the libraries of its own corner alone. ``make views-1.0`` builds and checks the
+set of release 1.0 from the block flow's database into ``build/selenga_cfe_views_1.0/``.
 
 The set contains these files.
 
@@ -56,9 +59,9 @@ are given in the table.
 ==========  ==========================  =============================
 Corner      Largest difference          Run
 ==========  ==========================  =============================
-slow        67.6 ps (clock to output)   run 12
-typical     53.6 ps (clock to output)   run 12
-fast        40.2 ps (clock to output)   run 12 (estimate, section 11)
+slow        67.6 ps (clock to output)   runs 12 and 15
+typical     53.6 ps (clock to output)   runs 12 and 15
+fast        40.2 ps (clock to output)   runs 12 and 15 (estimate, section 11)
 ==========  ==========================  =============================
 
 The mode constraints take their port budgets from the mean clock arrival of the block's own
@@ -408,18 +411,18 @@ sign-off and rests on the same view.
 12 Known Limits and Open Items
 ==============================
 
-The block ``selenga_cfe`` is signed off (run 12). The pair ``selenga_cfe_pair`` is not, and the
-items below stay open.
+The block ``selenga_cfe`` is signed off in both releases (runs 12 and 14 for 1.0, run 15 for
+1.1). The pair ``selenga_cfe_pair`` is not, and the items below stay open.
 
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
 Hold at the pair inputs            Open (tool). -1.83 ns at slow and -0.89 ns at fast (an
-                                   estimate) against the block models (run 12). Flat timing met
+                                   estimate) against the block models (run 15). Flat timing met
                                    every port hold.
                                    The chip must give the hold of section 6.2.
 Parasitics of the abutted nets     Open (tool). The 411 nets joined by abutment have no wire to
-                                   extract (run 12). Flat timing times the seam (section 4.2).
+                                   extract (run 15). Flat timing times the seam (section 4.2).
 Port buffers of the bm ports       Open (tool). The 274 ``bm_in`` and ``bm_out`` ports meet a
                                    port buffer inside the block, which the model does not show.
 Block cell count                   The locked limits plan 64,000 cells where the specification
@@ -427,11 +430,18 @@ Block cell count                   The locked limits plan 64,000 cells where the
 Fast SRAM view                     Fast figures rest on the -55 C SRAM view (section 11).
 =================================  =============================================================
 
-The kit's antenna deck found no marker in the block's final GDS (run 12). A copy of that deck
-with its diode credit removed, run as a probe on the block and on the pair, marks the gates
-behind seven SRAM address inputs on six nets inside the block, ``B_ADDR[2]``, ``B_ADDR[3]`` of
-``u_neighbor.u_macro``, ``B_ADDR[2]`` of ``u_state1.u_macro``, ``B_ADDR[2]``, ``B_ADDR[5]``,
-``B_ADDR[6]`` of ``u_state3.u_macro`` and ``A_ADDR[2]`` of ``u_state2.u_macro``, at cumulative
-ratios of 213 to 277 against 200 on Metal2 and Metal4 wiring, the SRAMs' own pin wiring
-included, and nothing at the block's edges or in the pair (run 12). The probe is not part of the
-sign-off, and the layout was not changed for it. Diodes beside these SRAM pins would clear it.
+12.1 Antenna rule at the SRAM inputs
+------------------------------------
+
+The kit's antenna deck finds no marker in the GDS of either release. A copy of that deck with its
+diode credit removed marks, in release 1.0, 18 gate shapes at the address decoders of the SRAMs,
+behind nine address inputs on eight nets, at cumulative ratios of 213 to 277 against 200 (run
+15). The flow's antenna check had passed them, because it leaves out the ratio that each SRAM's
+own wiring from the pin to its gate already reaches (72 to 82 on Metal2, given as
+``ANTENNAMAXAREACAR`` in the SRAM abstracts). Release 1.1 repairs them with a Metal5 jumper beside
+each of the 13 SRAM pins of the seven signal nets and a Metal3 link on the tie net of the BIST
+address pins. The stricter deck then finds no marker in the block or in the pair (``make
+antenna-probe-eco1`` and ``make antenna-probe-pair-eco1``, run 15).
+
+A parent design that routes into an SRAM of its own should add the SRAM's ``ANTENNAMAXAREACAR``
+to the routed ratio of each input, as ``eco/antenna_views.tcl`` does for this block.

@@ -649,6 +649,16 @@ are centred at 10.5 um and the VDD straps at 40.5 um, plus multiples of the pitc
 1,584 feed points on the TopMetal1 straps of each net. The static IR-drop limit of 3% per rail is
 shared as 2.5% in the block and 0.5% in the top.
 
+11.5 Antenna rule at the SRAM inputs
+------------------------------------
+
+Every SRAM input must meet the kit's antenna ratio of 200 with the SRAM's own wiring counted, so
+the routed ratio of each input may reach only 200 less the input's ``ANTENNAMAXAREACAR`` in the
+SRAM abstract (72 to 82 on Metal2 for ``A_ADDR[4]`` to ``A_ADDR[9]`` and ``B_ADDR[4]`` to
+``B_ADDR[9]``). ``A_ADDR[2]``, ``A_ADDR[3]``, ``B_ADDR[2]``, ``B_ADDR[3]`` and their BIST twins
+reach their gates only on Metal3, so their Metal2 inside the SRAM counts on any gate that a Metal2
+link joins to them. Release 1.1 meets both rules by ECO 1 (section 14).
+
 12 Clock Tree
 =============
 
@@ -692,3 +702,23 @@ every port (shift)         10.0                 10.0
 
 ``rst_cf_n`` is asynchronous and is bounded by a maximum delay to its synchronizer. The crossings
 between ``clk_cf`` and ``hclk`` are bounded by maximum delays of at most 10 ns.
+
+14 Releases
+===========
+
+Release 1.1 is release 1.0 with ECO 1, built by ``make eco1`` from the routed database of 1.0.
+The table lists the releases.
+
+=======  ==========  ==================================================================
+Release  Commit      Content
+=======  ==========  ==================================================================
+1.0      84a4acf     The block at ``CANDIDATES`` = 9, signed off
+1.1      v1.1        ECO 1: a Metal5 jumper beside each of 13 SRAM address inputs on
+                     seven nets, and a Metal3 link in place of a Metal2 link on the tie
+                     net of the BIST address pins, so that every SRAM input meets the
+                     rule of section 11.5. No cell, port, pin or placement changes.
+=======  ==========  ==================================================================
+
+An ECO starts from the final database of the release before it, which ``make`` rebuilds from
+that release's RTL, constraints and flow stages, and is signed off in a configuration of its own
+with the block's locked limits and a [frozen] table against that database.

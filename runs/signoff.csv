@@ -16,6 +16,23 @@ selenga_cfe,setup_slack_ns,0.387926
 selenga_cfe,synth_cells,41794
 selenga_cfe,timed_endpoints,33004
 selenga_cfe,wire_length_um,3.04234e+06
+selenga_cfe_eco1,bench_cycles,6939
+selenga_cfe_eco1,bench_results_first_ns,21040
+selenga_cfe_eco1,bench_results_last_ns,64550
+selenga_cfe_eco1,bench_results_per_cycle,1
+selenga_cfe_eco1,cell_area_um2,787791
+selenga_cfe_eco1,core_area_um2,3.7916e+06
+selenga_cfe_eco1,die_area_um2,3.87545e+06
+selenga_cfe_eco1,excepted_endpoints,5612
+selenga_cfe_eco1,exceptions,24
+selenga_cfe_eco1,hold_slack_ns,0.057594
+selenga_cfe_eco1,max_delays_ns,10
+selenga_cfe_eco1,period_ns,10
+selenga_cfe_eco1,power_mw,58.8393
+selenga_cfe_eco1,setup_slack_ns,0.387926
+selenga_cfe_eco1,synth_cells,41794
+selenga_cfe_eco1,timed_endpoints,33004
+selenga_cfe_eco1,wire_length_um,3.04234e+06
 selenga_cfe_pair,bench_cycles,8539
 selenga_cfe_pair,cell_area_um2,7301.15
 selenga_cfe_pair,core_area_um2,8.04853e+06

@@ -13,28 +13,28 @@ abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
 ## Status
 
-Release 1.0 is commit 84a4acf (tag `v1.0`). Run 13 built it with `make signoff` from a clean
-checkout and run 14 passed the release bars on that build. The commits after it change no
-design, constraint, flow or sign-off input: only this README, `doc/`, `runs/`, and the way
-`make signoff` counts the pair's OPEN verdict (below).
+Release 1.1 is release 1.0 (commit 84a4acf) with ECO 1, a metal-only repair of the antenna
+rule at the SRAM address inputs, made by `make eco1` on the routed database of 1.0, which `make`
+still rebuilds from the RTL, constraints and flow stages of 1.0. Run 15 made ECO 1 in the working
+tree and ran its whole sign-off, the antenna probes, the views of 1.1 and the pair on them.
 
-The block `selenga_cfe` is **signed off**: the whole run of `signoff run signoff/selenga_cfe.toml`
-ends in SIGNOFF PASS, and so does its run with the release bars (`--release`). The pair
-`selenga_cfe_pair` is routed to GDS and its whole run ends in SIGNOFF OPEN with only `tool:` rows,
-so it is **not signed off**. The RTL was frozen again at commit d291d5e with `CANDIDATES` = 9,
-the smallest size that keeps the 4:5 ratio, and `rtl/` has not changed since. The outline is the
-one fixed at the first freeze (Selenga-CFE Specification, section 11.1).
+The block is **signed off**: the whole runs of `signoff/selenga_cfe.toml` (release 1.0, runs 13
+and 14 with the release bars) and of `signoff/selenga_cfe_eco1.toml` (ECO 1, run 15) end in
+SIGNOFF PASS. The pair `selenga_cfe_pair`, rebuilt on the views of
+1.1, is routed to GDS and its whole run ends in SIGNOFF OPEN with only `tool:` rows, so it is
+**not signed off**. The RTL has not changed since commit d291d5e (`CANDIDATES` = 9), and the
+outline is the one fixed at the first freeze (Selenga-CFE Specification, section 11.1).
 
-In run 13 every step of `make signoff` passed and the pair ended OPEN with only its `tool:`
-rows, but the step script of commit 84a4acf counted that OPEN as a failed step and exited 1. The
-script now accepts an OPEN verdict of the pair only while every pending row of the pair is a
-`tool:` row. That change was run on the build of run 13 (the pair's sign-off step again, which
-ended OPEN and accepted, exit 0) and by its selftest; a whole `make signoff` from a clean checkout
-of the commit that carries it has not been run.
+ECO 1 places a Metal5 jumper beside each of the 13 SRAM pins of seven address nets and replaces
+a Metal2 link by a Metal3 link on the tie net of the BIST address pins. It adds, removes, moves
+and resizes no cell, and its [frozen] table holds ports, netlist, logic, clock tree, placement,
+base layers, pins, pin order and outline, with Metal1, Via1, Via3, TopVia1 and TopMetal1
+unchanged. The cause and the figures are in `runs/r15_eco1.rst`.
 
-The figures below come from run 13 and run 14. Run 12, the same from commit 60b21ea, gave the
-same figures. Run records are in `runs/`, and the pair's layout picture is
-`runs/selenga_cfe_pair.png`.
+The figures below come from run 15 for the ECO, the probes, the views and the pair, and from
+runs 13 and 14 for the block flow of 1.0, which the ECO keeps. Timing, power and IR of the ECO
+equal those of release 1.0 to the last digit. Run records are in `runs/`, and the pair's
+layout picture is `runs/selenga_cfe_pair.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -55,6 +55,9 @@ same figures. Run records are in `runs/`, and the pair's layout picture is
 | Placed cells | about 32,000 | 45,218 (33,078 logic cells) | sign-off |
 | Vote loop after placement, slow | >= 0 | +0.519 ns first cycle, +1.441 ns second (run 11, same netlist) | flow/vote_loop.tcl |
 | Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 (3 of 3), 11 of 11 | sign-off |
+| Antenna rule with the SRAMs' own ratio (kit's deck without diode credit) | no marker | none in the block or the pair (76 markers on 18 gate shapes in 1.0) | flow/antenna_probe.py |
+| ECO 1: nets rerouted, cells added, removed, moved, resized | as the repair needs | 8, 0, 0, 0, 0 | sign-off |
+| ECO 1: slack against release 1.0 | no worse than 10 ps | setup and hold unchanged | sign-off |
 | Gate-level simulation, synthesized and final | every run | 24 of 24 | sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | sign-off |
 | Line and branch coverage | >= 90% | 99.8% / 99.75% | sign-off |
@@ -68,13 +71,17 @@ same figures. Run records are in `runs/`, and the pair's layout picture is
 | Pair flat timing, every endpoint | >= 0 | setup +0.114 ns slow, hold +0.052 ns fast | flow/pair/flat_timing.tcl |
 | Pair DRC, LVS, antenna, IR, levels, size | pass | pass (IR 0.024% VDD, 0.027% VSS of the 0.5% grid share) | sign-off |
 | Pair hold at its inputs, block models | >= 0 | -1.833 ns slow, -0.892 ns fast (open, `tool:`) | sign-off |
+| make ci on a clean clone | toward 20 min | 5 min 46 s | .ci/run |
 
-Closed: the specification, interface and plan review, with the review of the first full pass
-(cases L1 to L6); the reference model and generated cases; the frozen RTL at 9 candidates; the
-block and pair testbenches; the block flow to GDS with its scan chains, clock tree and views;
-the whole block sign-off and its release run; the pair flow to GDS; the four-state, scan shift,
-floorplan, IR feed point, Liberty, view set, vote loop, mutant proof, abutment, twin-pin,
-TopMetal2 spacing and flat timing checks; `make views` and `make signoff` from a clean checkout.
+Closed: the specification, interface and plan review, with the reviews of the first full pass
+(cases L1 to L6) and of release 1.0 (cases V1 to V3); the reference model and generated cases;
+the frozen RTL at 9 candidates; the block and pair testbenches; the block flow to GDS with its
+scan chains, clock tree and views; the whole block sign-off of release 1.0 and its release run;
+ECO 1 with its whole sign-off run and its release run; the antenna rule at the SRAM inputs, with
+the probe failing on the GDS of 1.0 and clean on those of 1.1; the pair flow to GDS on the views
+of 1.1; the four-state, scan shift, floorplan, IR feed point, Liberty, view set, vote loop, mutant
+proof, abutment, twin-pin, TopMetal2 spacing and flat timing checks; `make views`, `make ci` side
+by side and `make signoff` from a clean checkout.
 
 Open: the pair's sign-off. Its open items are the rows of `signoff/pending` whose reasons start
 with `tool:`, where the command cannot judge the pair through the block models:
@@ -89,22 +96,25 @@ The row `lock_cells` is not a failure of the design: the locked limits plan 64,0
 block, where the specification plans about 32,000, so the size check allows twice the planned
 netlist.
 
-Known weakness, outside the sign-off: the kit's antenna deck passes the block's GDS with no
-marker, and so do the sign-off command's antenna check and the flow's. The stricter copy of that
-deck without its diode credit, which the sign-off command's closing notes suggest as a probe,
-marks seven SRAM address inputs on six nets inside the block at cumulative ratios of 213 to 277
-against 200, on Metal2 and Metal4 wiring with the SRAMs' own pin wiring included, and nothing at
-the block's edges or in the pair (run 12; Selenga-CFE Integration Notes, section 12). Diodes beside those
-SRAM pins would clear them; the layout was not changed for this release.
+The antenna finding of release 1.0 is closed. The flow's antenna check leaves out the ratio
+that each SRAM input's own wiring reaches inside the SRAM (72 to 82 on Metal2), so it passed
+nine address inputs on eight nets whose gates the kit's deck without its diode credit marks at
+213 to 277 against 200. Run 12 had named seven inputs on six nets, each taken as the input
+nearest to a marker, and five of those six nets were wrong; the probe now maps every marked gate
+through the SRAM's own layout. ECO 1 clears all of them, and the probe finds no marker in the
+block or the pair of release 1.1 (Selenga-CFE Integration Notes, section 12.1).
 
 `signoff` is the installed sign-off command, a tool that the project needs. Nothing in this
-repository copies or wraps its checks.
+repository copies or wraps its checks. The antenna probe runs the kit's own deck with the three
+edits that the sign-off command's closing notes give, as an own check outside the sign-off.
 
 ## Hand-off set
 
-`make views` builds the hand-off set from the routed block into `build/selenga_cfe_views/`, checks
-that every file is present and complete, and holds every boundary arc of the three Liberty models
-within 100 ps of the routed block. The chip team's notes are in `doc/integration.rst`.
+`make views` builds the hand-off set of release 1.1 from the ECO's database into
+`build/selenga_cfe_views/`, checks that every file is present and complete, and holds every
+boundary arc of the three Liberty models within 100 ps of the routed block. `make views-1.0`
+builds and checks the set of release 1.0 from the block flow's database into
+`build/selenga_cfe_views_1.0/`. The chip team's notes are in `doc/integration.rst`.
 
 | File | Contents |
 |---|---|
@@ -126,7 +136,8 @@ within 100 ps of the routed block. The chip team's notes are in `doc/integration
 | `rtl/` | SystemVerilog, one module per file; `selenga_cfe` (parameter `CANDIDATES` = 9) and `selenga_cfe_pair` |
 | `tb/` | Self-checking testbenches of the block and the pair |
 | `constraints/` | SDC of both levels for the modes func and shift |
-| `flow/` | OpenROAD Tcl stages under make, Python on OpenDB for floorplan, macros, pins, scan and checks; `flow/pair/` for the pair |
+| `flow/` | OpenROAD Tcl stages under make, Python on OpenDB for floorplan, macros, pins, scan and checks, the antenna probe; `flow/pair/` for the pair |
+| `eco/` | ECO 1 on the routed database of release 1.0: jumpers in Python on OpenDB, final checks in Tcl on OpenROAD |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels; the `*.limits.toml` files are the specification's locked limits |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
 
@@ -141,11 +152,14 @@ sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 kit 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the step-rule selftest of `make signoff`, model tests, case regeneration check, four-state check, `signoff --only lock,design,bench,coverage,mutants` on the block and `--only design,bench,coverage` on the pair, the flow through placement with its checks, `signoff --early` on both levels, the floorplan and scan check, the IR feed point check |
+| `make ci` | The test command: the step-rule selftest of `make signoff`, model tests, case regeneration check, four-state check, `signoff --only lock,design,bench,coverage,mutants` on the block and `--only design,bench,coverage` on the pair, the flow through placement with its checks, `signoff --early` on both levels, the floorplan and scan check, the IR feed point check, run side by side within the machine's cores with a log of each step in `build/ci/` |
 | `make place` | Synthesis to detailed placement of `selenga_cfe` (databases in `build/selenga_cfe/`) |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make views` | The hand-off views of the routed block in `build/selenga_cfe_views/` (GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of the models and of the modes func and shift, the pin-order file), the check that every file of the set is present and complete with its selftest, and the Liberty check at the three corners |
+| `make views` | The hand-off views of release 1.1, from the ECO's database, in `build/selenga_cfe_views/` (GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of the models and of the modes func and shift, the pin-order file), the check that every file of the set is present and complete with its selftest, and the Liberty check at the three corners |
+| `make eco1` | ECO 1 on the final database of `build/selenga_cfe/` into `build/selenga_cfe_eco1/` (database, DEF, netlist, SDC, GDS, picture), with the antenna check at 0 with the kit's figures and with the SRAM ratio |
+| `make views-1.0` | The hand-off views of release 1.0 from `build/selenga_cfe/` into `build/selenga_cfe_views_1.0/`, with the same checks |
+| `make antenna-probe-release`, `antenna-probe-eco1`, `antenna-probe-pair-eco1` | The antenna probe (kit's deck without its diode credit, written into `build/antenna_probe/`): it must fail on the GDS of 1.0 with its 18 gate shapes, and pass on the ECO's and the pair's GDS |
 | `make formal` | The equivalence proofs of the mutants that no legal stream can expose; `make formal-selftest` drops each input rule and expects a counterexample |
-| `make signoff` | Both levels from RTL to GDS, the views of the block, the whole sign-off run of each level and every own check, with a summary of the steps in `build/signoff_steps/summary.txt`. It exits 0 when every step passes, except that the pair's sign-off may end OPEN while every pending row of the pair is a `tool:` row; `make signoff-steps-selftest` shows that rule refusing bad pending lists |
+| `make signoff` | Both levels from RTL to GDS, ECO 1, the views of 1.1, the whole sign-off run of the block, the ECO and the pair, the antenna probes and every own check, side by side, with a summary of the steps in `build/signoff_steps/summary.txt`. It exits 0 when every step passes, except that the pair's sign-off may end OPEN while every pending row of the pair is a `tool:` row; `make signoff-steps-selftest` shows that rule refusing bad pending lists |
 
 `build/` is a work folder and is never committed.
