@@ -21,7 +21,8 @@ is release 1.0 (commit 84a4acf) with ECO 1, a metal-only repair of the antenna r
 address inputs (section 12). ECO 1 changes no cell, port, pin or placement of 1.0, and its timing
 equals that of 1.0 to the picosecond, so the figures of run 12, a ``make signoff`` from a clean
 checkout at ``CANDIDATES`` = 9, stand for both releases. Run 13, the same from a clean checkout
-of release 1.0, gave the same netlist and figures, and run 15 made ECO 1 and the views of 1.1.
+of release 1.0, gave the same netlist and figures, and run 16, the same from a clean checkout of
+release 1.1 (commit bf92de5), also made ECO 1 and the views of 1.1.
 The outline, the pins and the grid are those fixed at the first freeze.
 
 2 Hand-off Views
@@ -59,9 +60,9 @@ are given in the table.
 ==========  ==========================  =============================
 Corner      Largest difference          Run
 ==========  ==========================  =============================
-slow        67.6 ps (clock to output)   runs 12 and 15
-typical     53.6 ps (clock to output)   runs 12 and 15
-fast        40.2 ps (clock to output)   runs 12 and 15 (estimate, section 11)
+slow        67.6 ps (clock to output)   runs 12 and 16
+typical     53.6 ps (clock to output)   runs 12 and 16
+fast        40.2 ps (clock to output)   runs 12 and 16 (estimate, section 11)
 ==========  ==========================  =============================
 
 The mode constraints take their port budgets from the mean clock arrival of the block's own
@@ -411,18 +412,18 @@ sign-off and rests on the same view.
 12 Known Limits and Open Items
 ==============================
 
-The block ``selenga_cfe`` is signed off in both releases (runs 12 and 14 for 1.0, run 15 for
-1.1). The pair ``selenga_cfe_pair`` is not, and the items below stay open.
+The block ``selenga_cfe`` is signed off in both releases (runs 12 and 14 for 1.0, runs 16 and 17
+for 1.1). The pair ``selenga_cfe_pair`` is not, and the items below stay open.
 
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
 Hold at the pair inputs            Open (tool). -1.83 ns at slow and -0.89 ns at fast (an
-                                   estimate) against the block models (run 15). Flat timing met
+                                   estimate) against the block models (run 16). Flat timing met
                                    every port hold.
                                    The chip must give the hold of section 6.2.
 Parasitics of the abutted nets     Open (tool). The 411 nets joined by abutment have no wire to
-                                   extract (run 15). Flat timing times the seam (section 4.2).
+                                   extract (run 16). Flat timing times the seam (section 4.2).
 Port buffers of the bm ports       Open (tool). The 274 ``bm_in`` and ``bm_out`` ports meet a
                                    port buffer inside the block, which the model does not show.
 Block cell count                   The locked limits plan 64,000 cells where the specification
@@ -441,7 +442,7 @@ own wiring from the pin to its gate already reaches (72 to 82 on Metal2, given a
 ``ANTENNAMAXAREACAR`` in the SRAM abstracts). Release 1.1 repairs them with a Metal5 jumper beside
 each of the 13 SRAM pins of the seven signal nets and a Metal3 link on the tie net of the BIST
 address pins. The stricter deck then finds no marker in the block or in the pair (``make
-antenna-probe-eco1`` and ``make antenna-probe-pair-eco1``, run 15).
+antenna-probe-eco1`` and ``make antenna-probe-pair-eco1``, run 16).
 
 A parent design that routes into an SRAM of its own should add the SRAM's ``ANTENNAMAXAREACAR``
 to the routed ratio of each input, as ``eco/antenna_views.tcl`` does for this block.

@@ -713,7 +713,7 @@ The table lists the releases.
 Release  Commit      Content
 =======  ==========  ==================================================================
 1.0      84a4acf     The block at ``CANDIDATES`` = 9, signed off
-1.1      v1.1        ECO 1: a Metal5 jumper beside each of 13 SRAM address inputs on
+1.1      bf92de5     ECO 1: a Metal5 jumper beside each of 13 SRAM address inputs on
                      seven nets, and a Metal3 link in place of a Metal2 link on the tie
                      net of the BIST address pins, so that every SRAM input meets the
                      rule of section 11.5. No cell, port, pin or placement changes.

@@ -18,7 +18,8 @@ Run 11 is the closure at ``CANDIDATES`` = 9 in the working tree, whose sign-off 
 ``runs/signoff.csv``. Run 12 is ``make signoff`` from a clean checkout at 9, with the antenna
 probe on its GDS. Run 13 is ``make signoff`` from a clean checkout of release 1.0 (commit
 84a4acf), and run 14 its sign-off run with the release bars. Run 15 is ECO 1 in the working tree,
-with its sign-off run and the antenna probe.
+with its sign-off run and the antenna probe. Run 16 is ``make signoff`` from a clean checkout of
+release 1.1 (commit bf92de5), and run 17 the ECO's sign-off run with the release bars.
 
 The layout pictures are written by ``flow/layout_image.py`` from the final GDS of each level
 (``selenga_cfe_small.png`` at 360 pixels wide for the README).
@@ -41,5 +42,7 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 13   9           sign-off   +0.388      0           +0.058      0         0           0.788      r13_make_signoff_release
 14   9           release    +0.388      0           +0.058      0         0           0.788      r14_release
 15   9           ECO 1      +0.388      0           +0.058      0         0           0.788      r15_eco1
+16   9           sign-off   +0.388      0           +0.058      0         0           0.788      r16_make_signoff_1_1
+17   9           release    +0.388      0           +0.058      0         0           0.788      r17_release_1_1
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 

@@ -13,14 +13,17 @@ abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
 ## Status
 
-Release 1.1 is release 1.0 (commit 84a4acf) with ECO 1, a metal-only repair of the antenna
-rule at the SRAM address inputs, made by `make eco1` on the routed database of 1.0, which `make`
-still rebuilds from the RTL, constraints and flow stages of 1.0. Run 15 made ECO 1 in the working
-tree and ran its whole sign-off, the antenna probes, the views of 1.1 and the pair on them.
+Release 1.1 is commit bf92de5. It is release 1.0 (commit 84a4acf) with ECO 1, a metal-only
+repair of the antenna rule at the SRAM address inputs, made by `make eco1` on the routed database
+of 1.0, which `make` still rebuilds from the RTL, constraints and flow stages of 1.0. Run 16
+built release 1.1 with `make signoff` from a clean checkout of that commit (every step passed,
+the pair OPEN with only its `tool:` rows, exit 0), and run 17 passed the release bars of the
+ECO's configuration on that build. The commits after bf92de5 change only this README, `doc/`
+and `runs/`.
 
-The block is **signed off**: the whole runs of `signoff/selenga_cfe.toml` (release 1.0, runs 13
-and 14 with the release bars) and of `signoff/selenga_cfe_eco1.toml` (ECO 1, run 15) end in
-SIGNOFF PASS. The pair `selenga_cfe_pair`, rebuilt on the views of
+The block is **signed off**: the whole runs of `signoff/selenga_cfe.toml` (release 1.0) and of
+`signoff/selenga_cfe_eco1.toml` (ECO 1, release 1.1) end in SIGNOFF PASS in run 16, and so does
+the ECO's run with the release bars (`--release`, run 17). The pair `selenga_cfe_pair`, rebuilt on the views of
 1.1, is routed to GDS and its whole run ends in SIGNOFF OPEN with only `tool:` rows, so it is
 **not signed off**. The RTL has not changed since commit d291d5e (`CANDIDATES` = 9), and the
 outline is the one fixed at the first freeze (Selenga-CFE Specification, section 11.1).
@@ -31,9 +34,9 @@ and resizes no cell, and its [frozen] table holds ports, netlist, logic, clock t
 base layers, pins, pin order and outline, with Metal1, Via1, Via3, TopVia1 and TopMetal1
 unchanged. The cause and the figures are in `runs/r15_eco1.rst`.
 
-The figures below come from run 15 for the ECO, the probes, the views and the pair, and from
-runs 13 and 14 for the block flow of 1.0, which the ECO keeps. Timing, power and IR of the ECO
-equal those of release 1.0 to the last digit. Run records are in `runs/`, and the pair's
+The figures below come from run 16 (release 1.1), whose block flow gave the netlist and figures
+of runs 12 and 13 again. Timing, power and IR of the ECO equal those of release 1.0 to the last
+digit. Run records are in `runs/`, and the pair's
 layout picture is `runs/selenga_cfe_pair.png`.
 
 | Target | Specification | Measured | Source |
@@ -71,7 +74,7 @@ layout picture is `runs/selenga_cfe_pair.png`.
 | Pair flat timing, every endpoint | >= 0 | setup +0.114 ns slow, hold +0.052 ns fast | flow/pair/flat_timing.tcl |
 | Pair DRC, LVS, antenna, IR, levels, size | pass | pass (IR 0.024% VDD, 0.027% VSS of the 0.5% grid share) | sign-off |
 | Pair hold at its inputs, block models | >= 0 | -1.833 ns slow, -0.892 ns fast (open, `tool:`) | sign-off |
-| make ci on a clean clone | toward 20 min | 5 min 46 s | .ci/run |
+| make ci on a clean clone | toward 20 min | 5 min 46 s alone, 7 min 4 s beside the block flow of run 16 | .ci/run |
 
 Closed: the specification, interface and plan review, with the reviews of the first full pass
 (cases L1 to L6) and of release 1.0 (cases V1 to V3); the reference model and generated cases;
