@@ -23,8 +23,8 @@ and `runs/`.
 
 The block is **signed off**: the whole runs of `signoff/selenga_cfe.toml` (release 1.0) and of
 `signoff/selenga_cfe_eco1.toml` (ECO 1, release 1.1) end in SIGNOFF PASS in run 16, and so does
-the ECO's run with the release bars (`--release`, run 17). The pair `selenga_cfe_pair`, rebuilt on the views of
-1.1, is routed to GDS and its whole run ends in SIGNOFF OPEN with only `tool:` rows, so it is
+the ECO's run with the release bars (`--release`, run 17). The pair `selenga_cfe_pair`,
+rebuilt on the views of 1.1, is routed to GDS and its whole run ends in SIGNOFF OPEN with only `tool:` rows, so it is
 **not signed off**. The RTL has not changed since commit d291d5e (`CANDIDATES` = 9), and the
 outline is the one fixed at the first freeze (Selenga-CFE Specification, section 11.1).
 
@@ -36,8 +36,7 @@ unchanged. The cause and the figures are in `runs/r15_eco1.rst`.
 
 The figures below come from run 16 (release 1.1), whose block flow gave the netlist and figures
 of runs 12 and 13 again. Timing, power and IR of the ECO equal those of release 1.0 to the last
-digit. Run records are in `runs/`, and the pair's
-layout picture is `runs/selenga_cfe_pair.png`.
+digit. Run records are in `runs/`, and the pair's layout picture is `runs/selenga_cfe_pair.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
