@@ -10,7 +10,7 @@ Run 17: Release 1.1 of selenga_cfe
 Release 1.1 is commit bf92de5. Run 16 built it with ``make signoff`` from a clean checkout
 (record r16_make_signoff_1_1). This run is
 ``signoff run signoff/selenga_cfe_eco1.toml --release -j 6`` in that clone, placed beside the
-locked limits, reading the build of run 16. It took about 25 minutes (00:33 to 00:58).
+locked limits, reading the build of run 16. It took about 25 minutes (00:33 to 00:55).
 
 Verdict
 =======
