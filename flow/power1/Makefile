@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------------------
+# Makefile
+# Release 1.2 flow, tie cells to GDS
+# ---------------------------------------------------------------------------
+POWER1_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR    := $(abspath $(POWER1_DIR)/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR PROJECT_DIR POWER1_DIR
+
+include $(POWER1_DIR)/config.mk
+
+OPENROAD := openroad -no_init -exit
+PYROAD   := openroad -python -exit
+KLAYOUT  := klayout
+R        := $(RESULTS_DIR)
+B        := $(BASE_RESULTS_DIR)
+LOG       = $(R)/logs/$(notdir $(basename $@)).log
+RUN       = $(1) > $(LOG) 2>&1 || (tail -20 $(LOG); exit 1)
+
+# Stage results
+TIES     := $(R)/6_3_ties.odb
+OWN_TIES := $(R)/6_3_1_own_ties.odb
+LEAVES   := $(R)/6_4_clock_leaves.odb
+RESIZE   := $(R)/6_5_resize.odb
+DPL      := $(R)/6_6_detail_place.odb
+TREE     := $(R)/7_1_clock_tree.odb
+CTS      := $(R)/7_2_cts.odb
+GRT      := $(R)/7_3_global_route.odb
+DRT      := $(R)/7_4_detail_route.odb
+BALANCE  := $(R)/7_5_clock_balance.odb
+FINAL    := $(R)/7_final.odb
+GDS      := $(R)/7_final.gds
+
+.PHONY: all place cts global_route detail_route balance final gds vote-loop clean
+.DELETE_ON_ERROR:
+
+all: gds
+place:        $(DPL)
+cts:          $(CTS)
+global_route: $(GRT)
+detail_route: $(DRT)
+balance:      $(R)/clock_route.txt
+final:        $(R)/clock_final.txt
+gds:          $(GDS) $(R)/layout.png
+
+$(R)/logs:
+	mkdir -p $@
+
+# Start from the tie cells of the block flow
+$(B)/6_3_ties.odb:
+	$(MAKE) -C $(FLOW_DIR) ties
+
+$(TIES): $(B)/6_3_ties.odb | $(R)/logs
+	cp $< $@
+
+$(OWN_TIES): $(TIES) $(POWER1_DIR)/own_ties.py
+	$(call RUN,$(PYROAD) $(POWER1_DIR)/own_ties.py)
+
+# Placement
+$(LEAVES): $(OWN_TIES) $(POWER1_DIR)/clock_gates.py $(POWER1_DIR)/clock_plan.py
+	$(call RUN,$(PYROAD) $(POWER1_DIR)/clock_gates.py)
+	grep -E "^(Clock|Leaf)" $(R)/logs/6_4_clock_leaves.log
+
+$(RESIZE): $(LEAVES) $(FLOW_DIR)/resize.tcl
+	$(call RUN,$(OPENROAD) $(FLOW_DIR)/resize.tcl)
+
+$(DPL): $(RESIZE) $(FLOW_DIR)/detail_place.tcl
+	$(call RUN,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
+	cat $(R)/run_place.txt
+
+# Clock tree
+$(TREE): $(DPL) $(POWER1_DIR)/clock_tree.py $(POWER1_DIR)/clock_plan.py
+	$(call RUN,$(PYROAD) $(POWER1_DIR)/clock_tree.py)
+	grep -E "^(clk_cf|hclk|level)" $(R)/logs/7_1_clock_tree.log
+
+$(CTS): $(TREE) $(POWER1_DIR)/cts.tcl
+	$(call RUN,$(OPENROAD) $(POWER1_DIR)/cts.tcl)
+	cat $(R)/run_cts.txt
+
+# Routing
+$(GRT): $(CTS) $(POWER1_DIR)/global_route.tcl $(POWER1_DIR)/antenna.tcl
+	$(call RUN,$(OPENROAD) $(POWER1_DIR)/global_route.tcl)
+	cat $(R)/run_groute.txt
+
+$(DRT): $(GRT) $(POWER1_DIR)/detail_route.tcl $(POWER1_DIR)/antenna.tcl
+	$(call RUN,$(OPENROAD) $(POWER1_DIR)/detail_route.tcl)
+	cat $(R)/run_route.txt
+
+# Padding on routed arrivals and the repair route
+$(BALANCE): $(DRT) $(POWER1_DIR)/clock_balance.tcl $(POWER1_DIR)/antenna.tcl
+	$(call RUN,$(OPENROAD) $(POWER1_DIR)/clock_balance.tcl)
+	cat $(R)/run_balance.txt
+
+# Clock report of a stage, which fails on a slow-corner limit
+CLOCK_REPORT = CORNERS="slow typ fast" CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_ODB=$(2) \
+               $(OPENROAD) $(FLOW_DIR)/clock_report.tcl > $(LOG) 2>&1 || (tail -20 $(LOG); exit 1)
+
+$(R)/clock_route.txt: $(BALANCE) $(FLOW_DIR)/clock_report.tcl
+	$(call CLOCK_REPORT,route,$(BALANCE))
+	cat $@
+
+# Final database, netlist and layout
+$(FINAL): $(R)/clock_route.txt $(POWER1_DIR)/final.tcl $(POWER1_DIR)/antenna.tcl $(POWER1_DIR)/check_own_ties.py
+	$(call RUN,$(OPENROAD) $(POWER1_DIR)/final.tcl)
+	$(PYROAD) $(POWER1_DIR)/check_own_ties.py $(FINAL) > $(R)/logs/check_own_ties.log 2>&1 || \
+	  (tail -20 $(R)/logs/check_own_ties.log; rm -f $@; exit 1)
+	cat $(R)/run_final.txt
+
+$(R)/clock_final.txt: $(FINAL) $(FLOW_DIR)/clock_report.tcl
+	$(call CLOCK_REPORT,final,$(FINAL))
+	cat $@
+
+$(GDS): $(R)/clock_final.txt $(FLOW_DIR)/gds.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py > $(R)/logs/7_final_gds.log 2>&1 || \
+	  (tail -20 $(R)/logs/7_final_gds.log; exit 1)
+
+$(R)/layout.png: $(GDS) $(FLOW_DIR)/layout_image.py
+	$(call RUN,$(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py)
+
+# Worst paths of the vote loop after placement and after routing
+vote-loop: $(R)/vote_loop_place.txt $(R)/vote_loop_route.txt
+$(R)/vote_loop_place.txt: $(CTS) $(FLOW_DIR)/vote_loop.tcl
+	CORNERS=slow VOTE_LOOP_STAGE=place VOTE_LOOP_ODB=$(CTS) \
+	  $(OPENROAD) $(FLOW_DIR)/vote_loop.tcl > $(R)/logs/vote_loop_place.log 2>&1 || \
+	  (tail -20 $(R)/logs/vote_loop_place.log; exit 1)
+	@grep -E "^cycle" $@
+$(R)/vote_loop_route.txt: $(FINAL) $(FLOW_DIR)/vote_loop.tcl
+	CORNERS=slow VOTE_LOOP_STAGE=route VOTE_LOOP_ODB=$(FINAL) \
+	  $(OPENROAD) $(FLOW_DIR)/vote_loop.tcl > $(R)/logs/vote_loop_route.log 2>&1 || \
+	  (tail -20 $(R)/logs/vote_loop_route.log; exit 1)
+	@grep -E "^cycle" $@
+
+clean:
+	rm -rf $(R)

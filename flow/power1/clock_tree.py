@@ -1,0 +1,138 @@
+# ---------------------------------------------------------------------------
+# clock_tree.py
+# Clock trunk and balanced tree with channel buffers
+# ---------------------------------------------------------------------------
+import itertools
+import math
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from cfe_layout import pin_location, settings  # noqa: E402
+from clock_plan import PinCaps, channel_point, macro_keepouts, setting  # noqa: E402
+
+config = settings()
+results = config["RESULTS_DIR"]
+tech = Tech()
+design = Design(tech)
+design.readDb(os.path.join(results, "6_6_detail_place.odb"))
+db = design.getDb()
+block = design.getBlock()
+core = block.getCoreArea()
+dbu = block.getDbUnitsPerMicron()
+pin_cap = PinCaps(config, "SLOW_CORNER")
+leaf_fanout = int(config["CLOCK_LEAF_FANOUT"])
+max_branching = int(setting("CLOCK_MAX_BRANCHING"))
+keepouts = macro_keepouts(block, round(float(config["MACRO_HALO"]) * dbu))
+wire_cap = float(config["CLOCK_WIRE_CAP"])
+buffer_sizes = []
+for entry in config["CLOCK_BUFFERS"].split():
+    name, limit = entry.split(":")
+    buffer_sizes.append((db.findMaster(name), float(limit)))
+trunk_master = db.findMaster(config["CLOCK_TRUNK_CELL"])
+
+
+# ===========================================================================
+# Tree
+# ===========================================================================
+def span(items):
+    xs = [item[1] for item in items]
+    ys = [item[2] for item in items]
+    return max(xs) - min(xs), max(ys) - min(ys)
+
+
+def parts(items, count):
+    """Splits items into count parts of equal size along the longer side."""
+    if count == 1:
+        return [items]
+    width, height = span(items)
+    axis = 1 if width >= height else 2
+    items = sorted(items, key=lambda item: item[axis])
+    first = count // 2
+    cut = len(items) * first // count
+    return parts(items[:cut], first) + parts(items[cut:], count - first)
+
+
+# The least depth whose leaves hold every sink at the leaf fanout, with the
+# fewest leaves, and the larger branchings low in the tree where wires are short
+def branch_plan(sinks):
+    leaves = -(-sinks // leaf_fanout)
+    depth = 0
+    while max_branching ** depth < leaves:
+        depth += 1
+    best = None
+    for plan in itertools.product(range(2, max_branching + 1), repeat=depth):
+        if list(plan) != sorted(plan) or math.prod(plan) < leaves:
+            continue
+        if best is None or math.prod(plan) < math.prod(best):
+            best = plan
+    return list(best or [])
+
+
+def add_buffer(name, children, level, x=None, y=None, master=None):
+    """A buffer driving children, at their centre outside the macro halos, sized by its load."""
+    if x is None:
+        x = sum(child[1] for child in children) // len(children)
+        y = sum(child[2] for child in children) // len(children)
+        x, y = channel_point(x, y, keepouts, core)
+    width, height = span(children + [(None, x, y, 0.0)])
+    load = sum(child[3] for child in children) + wire_cap * (width + height) / dbu
+    if master is None:
+        master = next((m for m, limit in buffer_sizes if load <= limit), buffer_sizes[-1][0])
+    inst = odb.dbInst_create(block, master, name)
+    inst.setLocation(min(max(x - master.getWidth() // 2, core.xMin()), core.xMax() - master.getWidth()),
+                     min(max(y - master.getHeight() // 2, core.yMin()), core.yMax() - master.getHeight()))
+    inst.setPlacementStatus("PLACED")
+    inst.setSourceType("NETLIST")
+    net = odb.dbNet_create(block, f"{name}_net")
+    net.setSigType("CLOCK")
+    inst.findITerm("X").connect(net)
+    for child in children:
+        child[0].disconnect()
+        child[0].connect(net)
+    levels.setdefault(level, []).append((master.getName(), len(children), load))
+    return (inst.findITerm("A"), x, y, pin_cap(master.getName(), "A"))
+
+
+def build(items, name, level, plan):
+    if not plan:
+        return add_buffer(name, items, level)
+    children = [build(part, f"{name}_{index}", level + 1, plan[1:])
+                for index, part in enumerate(parts(items, plan[0]))]
+    return add_buffer(name, children, level)
+
+
+levels = {}
+for clock in config["CLOCK_PORTS"].split():
+    port = block.findBTerm(clock)
+    port_net = port.getNet()
+    sinks = [(iterm, *pin_location(iterm), pin_cap(iterm.getInst().getMaster().getName(),
+                                                   iterm.getMTerm().getName()))
+             for iterm in port_net.getITerms()]
+    plan = branch_plan(len(sinks))
+    root = build(sinks, f"{clock}_tree", 1, plan)
+
+    # Trunk from the pin up the central channel to the root
+    if clock == config["CLOCK_TRUNK_PORT"]:
+        port_x, _ = pin_location(port)
+        stages = int(config["CLOCK_TRUNK_STAGES"])
+        first_y = core.yMin() + round(float(config["CLOCK_TRUNK_START"]) * dbu)
+        for stage in reversed(range(stages)):
+            y = first_y + (root[2] - first_y) * stage // stages
+            root = add_buffer(f"{clock}_trunk_{stage}", [root], 0, port_x, y, trunk_master)
+    root[0].connect(port_net)
+    print(f"{clock}: {len(sinks)} sinks, branching {plan}")
+
+for level in sorted(levels):
+    masters = {}
+    for master, _, _ in levels[level]:
+        masters[master] = masters.get(master, 0) + 1
+    fanouts = [fanout for _, fanout, _ in levels[level]]
+    print(f"level {level}: {len(fanouts)} buffers {masters}, fanout {min(fanouts)} to "
+          f"{max(fanouts)}, load up to {max(load for _, _, load in levels[level]):.3f} pF")
+
+design.writeDb(os.path.join(results, "7_1_clock_tree.odb"))

@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------------------
+# config.mk
+# Flow settings of release 1.2, clock power recovery
+# ---------------------------------------------------------------------------
+include $(FLOW_DIR)/config.mk
+
+# Design
+# The block flow of 1.0 gives the netlist, floorplan, scan, pins, grid,
+# placement and tie cells up to 6_3_ties
+export BASE_RESULTS_DIR  ?= $(PROJECT_DIR)/build/selenga_cfe
+export RESULTS_DIR        = $(POWER1_RESULTS_DIR)
+export POWER1_RESULTS_DIR ?= $(PROJECT_DIR)/build/selenga_cfe_power1
+
+# Clock gates and leaf buffers
+# sg13g2_slgcp_1 reaches 128 ps of slew at 30 fF at the typical corner
+export CLOCK_GATE_MAX_FANOUT = 8
+export CLOCK_GATE_MAX_LOAD   = 0.030
+export CLOCK_GATE_MAX_SPAN   = 60
+export CLOCK_LEAF_MAX_FANOUT = 8
+export CLOCK_LEAF_MAX_LOAD   = 0.060
+export CLOCK_LEAF_MAX_SPAN   = 60
+
+# Clock tree
+export CLOCK_MAX_BRANCHING   = 8
+
+# Timing repair after the clock tree
+export RECOVER_POWER_PCT     = 100
+
+# Wire values for global-route estimates, per um, correlated to extraction
+# on Metal2 to Metal5. The technology LEF gives Metal2 about half the
+# capacitance that extraction finds, which made the clock arrivals read on
+# the global routes 0.36 ns early at slow. TopMetal1 carries its LEF values.
+export GRT_LAYER_RC = Metal1 8.54576e-03 1e-10 Metal2 2.53519e-03 1.69121e-04 \
+                      Metal3 1.54329e-03 1.82832e-04 Metal4 6.31424e-04 1.66454e-04 \
+                      Metal5 6.84051e-04 8.57431e-05 TopMetal1 1.28e-05 1.108e-04
+export GRT_VIA_RC   = Via1 2.0e-03 Via2 2.0e-03 Via3 2.0e-03 Via4 2.0e-03 TopVia1 0.4e-03
+
+# Padding on routed arrivals
+# The 0.6 ns skew limit less the change that the repair route brings to the
+# padded arrivals and a margin for the corners
+export CLOCK_SKEW_WINDOW_ROUTED = 0.45
+export ECO_HOLD_MARGIN          = 0.05
+export ECO_SETUP_MARGIN         = 0.05

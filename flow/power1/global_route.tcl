@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl
+# Global routing and repair with the SRAM antenna ratio
+# ---------------------------------------------------------------------------
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(POWER1_DIR)/antenna.tcl
+load_stage $results/7_2_cts.odb
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+# Input diodes
+# A parent design sees this block through an abstract without antenna
+# values, so its wires into the block can break the rule unseen. Every data
+# input gets a diode beside its pin.
+set diode [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[lsearch $::env(CLOCK_PORTS) [$bterm getName]] >= 0} continue
+  set inst [odb::dbInst_create $block $diode input_diode_$diodes]
+  [$inst findITerm A] connect [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}] \
+                    [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+puts "Input diodes: $diodes"
+detailed_placement
+global_connect
+
+# Routing resources
+# Metal2 and Metal3 are held back most, so that the detailed router finds
+# room for pin access and completes in reasonable time
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+tee -variable route_log [list global_route -congestion_report_file $results/7_3_congestion.rpt -verbose]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
+  error "no overflow total in the global route report"
+}
+
+# Slew, capacitance and hold on the global routes, repaired with incremental
+# routing. Extraction reads the long wires slower than these estimates, so
+# the margins are wide and every long wire gets a repeater.
+set_global_route_rc
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/7_3_congestion_repair.rpt
+
+repair_antennas_sram
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+
+save_stage 7_3_global_route
+write_run_report groute [concat [list [format "%-24s %d" input_diodes $diodes] \
+  [format "%-24s %d" overflow $overflow]] [clock_figures]]
+
+# Detailed routing is worth its time only within a margin of the target
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+lassign [clock_slack $::env(CLOCK_TRUNK_PORT) slow max] worst
+if {$worst < $::env(GRT_WNS_LIMIT)} {
+  error "setup WNS $worst ns at global route is worse than $::env(GRT_WNS_LIMIT) ns"
+}
