@@ -7,11 +7,14 @@ PYTHON     ?= python3
 CANDIDATES ?= 9
 BLOCK      := selenga_cfe
 PAIR       := selenga_cfe_pair
+POWER1     := selenga_cfe_power1
 BUILD      := build
+PYROAD     := openroad -python -exit
 
 .PHONY: ci test model-test cases cases-check function flow-ci early check-floorplan \
-        synth place pair-synth eco1 views views-1.0 antenna-probe-release antenna-probe-eco1 \
-        antenna-probe-pair-eco1 signoff signoff-steps-selftest clean
+        synth place pair-synth eco1 power1 views views-1.1 views-1.0 antenna-probe-release \
+        antenna-probe-eco1 antenna-probe-pair-eco1 antenna-probe-power1 antenna-probe-pair-power1 \
+        signoff signoff-1.1 signoff-steps-selftest clean
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -49,19 +52,30 @@ function-block:
 function-pair:
 	signoff run signoff/$(PAIR).toml --only design,bench,coverage $(CORES_OPTION)
 
+# Release 1.2 through detailed placement, from the tie cells of the block
+# flow. The ties are built first, so that the 1.2 flow finds them in place.
+PLACED_ODB := $(BUILD)/$(POWER1)/6_6_detail_place.odb
+
 flow-ci:
-	$(MAKE) -C flow ci-place CANDIDATES=$(CANDIDATES)
+	$(MAKE) -C flow ties CANDIDATES=$(CANDIDATES)
+	$(MAKE) -C flow/power1 place CANDIDATES=$(CANDIDATES)
+	$(MAKE) -C flow ci-place CANDIDATES=$(CANDIDATES) CI_ODB=$(CURDIR)/$(PLACED_ODB)
 
 early: early-block early-pair
 
 early-block:
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/$(BLOCK)/6_1_global_place.odb $(CORES_OPTION)
+	signoff run signoff/$(POWER1).toml --early $(PLACED_ODB) $(CORES_OPTION)
 
 early-pair: pair-synth
 	signoff run signoff/$(PAIR).toml --early $(BUILD)/$(PAIR)/1_synth.v $(CORES_OPTION)
 
+# The placed database of 1.2 against the floorplan and chain list of the
+# block flow, which 1.2 keeps
 check-floorplan:
-	$(MAKE) -C flow check-floorplan check-floorplan-selftest
+	$(PYROAD) flow/check_floorplan.py $(BUILD)/$(BLOCK)/3_scan.odb $(PLACED_ODB) \
+	  --chains $(BUILD)/$(BLOCK)/scan_chains.txt
+	$(PYROAD) flow/check_floorplan_selftest.py $(BUILD)/$(BLOCK)/3_scan.odb $(PLACED_ODB) \
+	  --scratch $(BUILD)/checks/floorplan_placed
 
 include tests/checks.mk
 
@@ -82,19 +96,33 @@ pair-synth:
 eco1:
 	$(MAKE) -C eco all
 
-# Hand-off views of release 1.1 from the ECO's database, and of release 1.0
-# from the block flow's, with the file-set and Liberty checks
+# Release 1.2, clock power recovery, from the tie cells of the block flow
+power1:
+	$(MAKE) -C flow/power1 all CANDIDATES=$(CANDIDATES)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Release 1.2 from its own flow, 1.1 from the ECO's database and 1.0 from the
+# block flow's, each with the file-set and Liberty checks
 VIEW_CHECKS := all check-views check-views-selftest check-liberty
 
 views:
-	$(MAKE) -C flow/views $(VIEW_CHECKS) BLOCK_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK)_eco1
+	$(MAKE) -C flow/views $(VIEW_CHECKS) BLOCK_RESULTS=$(CURDIR)/$(BUILD)/$(POWER1)
+
+views-1.1:
+	$(MAKE) -C flow/views $(VIEW_CHECKS) BLOCK_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK)_eco1 \
+	  VIEWS_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK)_views_1.1 VIEWS_SCRATCH=$(CURDIR)/$(BUILD)/views_scratch_1.1
 
 views-1.0:
 	$(MAKE) -C flow/views $(VIEW_CHECKS) BLOCK_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK) \
 	  VIEWS_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK)_views_1.0 VIEWS_SCRATCH=$(CURDIR)/$(BUILD)/views_scratch_1.0
 
-# Strict antenna probe: it must fail on release 1.0 and pass on the ECO and
-# on the pair built from the views of 1.1
+# ---------------------------------------------------------------------------
+# Antenna probes
+# ---------------------------------------------------------------------------
+# The strict deck must fail on release 1.0 and pass on 1.1 and 1.2, block and
+# pair alike. The pair of 1.1 is built on the views of 1.1 in its own folder.
 include flow/antenna_probe.mk
 
 antenna-probe-release:
@@ -106,16 +134,33 @@ antenna-probe-eco1:
 
 antenna-probe-pair-eco1:
 	$(MAKE) antenna-probe-pair ANTENNA_OUT=$(BUILD)/antenna_probe/pair \
+	  ANTENNA_PAIR_GDS=$(BUILD)/$(PAIR)_1.1/6_final.gds ANTENNA_PAIR_ODB=$(BUILD)/$(PAIR)_1.1/6_final.odb \
 	  ANTENNA_PAIR_BLOCK_ODB=$(BUILD)/$(BLOCK)_eco1/7_final.odb
 
-# Both levels from RTL to GDS, then sign-off and the own checks. Every step
-# runs whose inputs were built, and the summary lists those that failed.
+antenna-probe-power1:
+	$(MAKE) antenna-probe-block ANTENNA_OUT=$(BUILD)/antenna_probe/power1 \
+	  ANTENNA_BLOCK_GDS=$(BUILD)/$(POWER1)/7_final.gds ANTENNA_BLOCK_ODB=$(BUILD)/$(POWER1)/7_final.odb
+
+antenna-probe-pair-power1:
+	$(MAKE) antenna-probe-pair ANTENNA_OUT=$(BUILD)/antenna_probe/pair_power1 \
+	  ANTENNA_PAIR_BLOCK_ODB=$(BUILD)/$(POWER1)/7_final.odb
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Both levels of release 1.2 from RTL to GDS, then sign-off and the own
+# checks. Every step runs whose inputs were built, and the summary lists
+# those that failed. signoff-1.1 repeats the sign-off of release 1.1.
 signoff:
-	$(PYTHON) tests/signoff_steps.py
+	$(PYTHON) tests/signoff_steps.py --release 1.2
+
+signoff-1.1:
+	$(PYTHON) tests/signoff_steps.py --release 1.1
 
 # The rule for an accepted OPEN verdict refuses bad pending lists
 signoff-steps-selftest:
 	$(PYTHON) tests/signoff_steps.py --selftest
 
 clean:
-	rm -rf $(BUILD)/$(BLOCK) $(BUILD)/$(BLOCK)_eco1 $(BUILD)/$(PAIR) $(BUILD)/cases $(BUILD)/signoff
+	rm -rf $(BUILD)/$(BLOCK) $(BUILD)/$(BLOCK)_eco1 $(BUILD)/$(POWER1) $(BUILD)/$(PAIR) $(BUILD)/$(PAIR)_1.1 \
+	  $(BUILD)/$(BLOCK)_views $(BUILD)/views_scratch $(BUILD)/cases $(BUILD)/signoff

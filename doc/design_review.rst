@@ -156,3 +156,77 @@ V3     Minor     ``make ci`` ran its steps one after     The steps run side by s
                  the sign-off function runs.             with its own log, and the total
                                                          follows the block flow alone.
 =====  ========  ======================================  ================================  ======================
+
+5 Review of the Release 1.2 Clock Power Plan
+============================================
+
+The plan of release 1.2 (Selenga-CFE Specification, section 12.2) was reviewed twice before its
+flow was built. The first review read the plan with the clock scripts and records of 1.1 and
+found cases P1 to P4, which the plan answered before it was written into the specification. The
+second review read only the hand-off sheet and the specification and worked cases C1 to C8 with
+the kit's Liberty and LEF figures. The table lists each case, its fix and the test or run that
+covers it.
+
+=====  ========  ======================================  ================================  ======================
+Case   Severity  Failing case                            Fix                               Covered by
+=====  ========  ======================================  ================================  ======================
+P1     Serious   Leaf buffers under every gate copy      A gate copy drives its registers  clock report at slow,
+                 add a stage of 0.28 to 0.34 ns, so the  directly, and the insertion       typical and fast; the
+                 latest arrival comes to 2.66 to 3.08    target is 2.6 ns, 0.1 ns inside   Liberty check of the
+                 ns at slow.                             the limit.                        views of 1.2
+P2     Serious   Power recovery keeps no setup margin,   Recovery with ``scan_en`` and     the pair's flat timing
+                 and with the scan controls free the     ``scan_mode`` held low, then      of every endpoint at
+                 scan enable path sets its worst slack,  setup repair with the 0.4 ns      slow; the vote loop
+                 so the vote loop can end below zero     margin, then hold repair.         after placement and
+                 once extracted.                                                           after routing
+P3     Serious   Padding in a 0.3 ns window on           Padding on global-route arrivals  skew at slow on the
+                 placement estimates read 0.45 to 0.67   with layer values correlated to   routed block, and the
+                 ns of skew after routing.               extraction, then on the routed    padding counts of
+                                                         and extracted arrivals; tree      each stage in the run
+                                                         buffers kept out of macro halos.  record
+P4     Serious   Two BIST address pins gated on Metal3   A tie cell of its own for each    antenna probe on the
+                 put their SRAM-internal Metal2 on a     Metal3-gated BIST pin, checked    GDS of the block and
+                 neighbor's gate through a Metal2 jog    in the final stage; antenna       of the pair of 1.2;
+                 (ratio about 217), which the flow's     check and repair with each SRAM   the final stage's
+                 check read as about 11.                 input's own ratio.                tie check
+C1     Serious   At 30 fF a gate copy reaches about      The limit of the sign-off is      clock-pin slew at
+                 132 ps at typical and 204 ps at slow,   150 ps at typical, which the      every tree pin, each
+                 and the root net of a ``buf_16`` 155    plan meets with a 30 fF bound     corner and mode, on
+                 to 230 ps at slow.                      estimated from Liberty at         the final layout
+                                                         typical. The slow figures are
+                                                         reported and stay open against
+                                                         a slow-corner reading of the
+                                                         limit.
+C2     Serious   Halving the register boxes of 1.1       Groups grow from a corner by      clock stages of 1.2:
+                 gives 1,320 to 1,680 copies, which do   nearest neighbors within the      1,092 copies, 1,106
+                 not fit a root and three levels.        load bound (1,092 copies on the   clock sinks and a
+                                                         placed 1.1 database), and the     tree of branchings 4,
+                                                         tree takes the least depth with   5 and 7 (run 19)
+                                                         branchings up to eight.
+C3     Serious   The 9.6 mW target rests on the          A budget for each class, padding  power by class of
+                 padding count, which the plan does not  included (run record 18), and     each routed run
+                 estimate (at most about 380 buffers).   padding counted in every run.
+C4     Serious   A buffer moved out of a macro halo      Buffers are sized after the move  clock report and
+                 drives children across the macro by     from the load at the new place,   padding counts; tree
+                 a detour of about 1,330 um.             and routed padding balances the   buffer moves in the
+                                                         detour.                           run record
+C5     Serious   A padding buffer on the launching side  Setup repair with the scan        the vote loop after
+                 of the vote loop costs 0.15 to 0.18 ns  controls held low follows each    routing; the pair's
+                 of its +0.114 ns; hold repaired before  padding step, and hold is         flat timing; the
+                 padding can be undone by it.            repaired after each padding       clock report after the
+                                                         step; skew is read again after    repair route
+                                                         the repair route and the stage
+                                                         fails over the limit.
+C6     Minor     Power recovery takes paths to zero      Setup repair with the 0.4 ns      vote loop after the
+                 slack, so setup repair must restore     margin follows recovery, and the  tree and after routing
+                 the margin on many endpoints.           vote loop is reported.
+C7     Minor     SRAM input hold binds at slow (at       Hold is repaired with the slow    SRAM input hold at
+                 least 0.52 ns of data delay on DIN),    and fast corners loaded, and the  slow and fast in the
+                 not only at fast.                       SRAM input hold is reported at    clock report
+                                                         both.
+C8     Minor     The functional ``ADDR[2]`` and          Left to the antenna probe of the  antenna probe on the
+                 ``ADDR[3]`` pins of ``u_state0`` and    GDS, which reads the SRAM's own   GDS of the block and
+                 ``u_state2`` face each other across     Metal2; a straight Metal2 link    of the pair of 1.2
+                 the channel; a straight Metal2 link     would be marked there.
+                 would reach a ratio of about 205.
+=====  ========  ======================================  ================================  ======================

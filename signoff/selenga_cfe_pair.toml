@@ -6,8 +6,12 @@
 include = "signoff/selenga_cfe_pair.limits.toml"
 design  = "designs/selenga_cfe_pair.json"
 
+# Release 1.2 by default. The sign-off of 1.1 gives its own pair, views and
+# block run by -D (make signoff-1.1).
 [vars]
-results = "build/selenga_cfe_pair"
+results      = "build/selenga_cfe_pair"
+block_views  = "build/selenga_cfe_views"
+block_report = "build/signoff/selenga_cfe_power1/report.json"
 
 [files]
 synth = "$results/1_synth.v"
@@ -18,18 +22,18 @@ gds   = "$results/6_final.gds"
 # Macros
 # ---------------------------------------------------------------------------
 
-# Views of release 1.1, built from the database of ECO 1, whose own sign-off
-# run is the one that the levels check reads
+# Views of the block's release and the block's own sign-off run, which the
+# levels check reads
 [[macro]]
 name   = "selenga_cfe"
-lef    = "build/selenga_cfe_views/selenga_cfe.lef"
-gds    = "build/selenga_cfe_views/selenga_cfe.gds"
-report = "build/signoff/selenga_cfe_eco1/report.json"
+lef    = "$block_views/selenga_cfe.lef"
+gds    = "$block_views/selenga_cfe.gds"
+report = "$block_report"
 
 [macro.lib]
-slow    = "build/selenga_cfe_views/selenga_cfe_slow_1p08V_125C.lib"
-typical = "build/selenga_cfe_views/selenga_cfe_typ_1p20V_25C.lib"
-fast    = "build/selenga_cfe_views/selenga_cfe_fast_1p32V_m40C.lib"
+slow    = "$block_views/selenga_cfe_slow_1p08V_125C.lib"
+typical = "$block_views/selenga_cfe_typ_1p20V_25C.lib"
+fast    = "$block_views/selenga_cfe_fast_1p32V_m40C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

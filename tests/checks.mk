@@ -14,12 +14,17 @@ xcheck:
 xcheck-selftest:
 	$(PYTHON) tests/xcheck/xcheck_selftest.py
 
-# Flush of every scan chain on the newest stitched netlist
+# Flush of every scan chain on the final netlist of release 1.2. An empty
+# SCAN_NETLIST takes the newest netlist of the block flow instead, as the
+# sign-off of 1.1 does.
+SCAN_NETLIST ?= build/selenga_cfe_power1/7_final.v
+SCAN_OPTIONS  = $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
+
 scan-shift:
-	$(PYTHON) tests/scan/scan_shift.py
+	$(PYTHON) tests/scan/scan_shift.py $(SCAN_OPTIONS)
 
 scan-shift-selftest:
-	$(PYTHON) tests/scan/scan_shift_selftest.py
+	$(PYTHON) tests/scan/scan_shift_selftest.py $(SCAN_OPTIONS)
 
 # ===========================================================================
 # IR-drop feed points

@@ -25,17 +25,15 @@ make = ["make", "--no-print-directory"]
 # Steps
 # ===========================================================================
 # Each step is a target of the top Makefile, with the steps that it needs and
-# the cores that it keeps busy. The block flow runs at THREADS = 8 from its
-# settings, and a signoff step is given its cores as SIGNOFF_CORES. Steps start
-# in this order once their needs have passed and their cores are free.
-#
-# check-floorplan waits for the whole of flow-ci, not only for the global
-# placement, because ci_place.tcl and the stages after it write the same SDC
-# read log in the results folder.
+# the cores that it keeps busy. flow-ci builds the block flow through its tie
+# cells and release 1.2 through detailed placement, both at THREADS = 8 from
+# their settings, and a signoff step is given its cores as SIGNOFF_CORES.
+# Steps start in this order once their needs have passed and their cores are
+# free.
 STEPS = [
     # name                      needs         cores  signoff
     ("flow-ci",                 [],           8,     False),
-    ("check-floorplan",         ["flow-ci"],  8,     False),
+    ("check-floorplan",         ["flow-ci"],  1,     False),
     ("function-block",          [],           4,     True),
     ("function-pair",           [],           3,     True),
     ("early-block",             ["flow-ci"],  3,     True),

@@ -11,10 +11,12 @@ import time
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 parser = argparse.ArgumentParser(description="Build both levels to GDS and run sign-off and the own checks.")
+parser.add_argument("--release", choices=["1.2", "1.1"], default="1.2", help="the release whose steps run")
 parser.add_argument("--jobs", type=int, default=6, help="parallel checks of each sign-off run")
 parser.add_argument("--cores", type=int, default=len(os.sched_getaffinity(0)),
                     help="cores for all running steps together (default: the cores of this machine)")
-parser.add_argument("--out", default=os.path.join(PROJECT, "build", "signoff_steps"))
+parser.add_argument("--out", help="folder for the logs and the summary "
+                                  "(default build/signoff_steps, build/signoff_steps_1.1 for release 1.1)")
 parser.add_argument("--only", help="comma-separated step names")
 parser.add_argument("--list", action="store_true", help="print the steps and stop")
 parser.add_argument("--selftest", action="store_true",
@@ -23,51 +25,116 @@ args = parser.parse_args()
 
 make = ["make", "--no-print-directory"]
 pyroad = ["openroad", "-python", "-exit"]
-signoff_out = os.path.join(PROJECT, "build", "signoff")
-block = os.path.join(PROJECT, "build", "selenga_cfe")
-eco1 = os.path.join(PROJECT, "build", "selenga_cfe_eco1")
+build = os.path.join(PROJECT, "build")
+signoff_out = os.path.join(build, "signoff")
+block = os.path.join(build, "selenga_cfe")
+eco1 = os.path.join(build, "selenga_cfe_eco1")
+power1 = os.path.join(build, "selenga_cfe_power1")
 
 
-def signoff_run(name, *extra):
+def signoff_run(name, *extra, out=None):
     return ["signoff", "run", f"signoff/{name}.toml", "-j", str(args.jobs),
-            "--out", os.path.join(signoff_out, name), *extra]
+            "--out", os.path.join(signoff_out, out or name), *extra]
 
 
+def sources_check(odb):
+    return pyroad + ["flow/power_sources.py", odb, "signoff/selenga_cfe_block.toml", "--check"]
+
+
+# ===========================================================================
 # Steps
+# ===========================================================================
 # Each step names the steps that it needs and the cores that it keeps busy.
 # A step starts once its needs have passed and its cores are free, in the
 # order of the list; a step whose need failed is not run, and counts as a
-# failure. The block flow, the ECO and the views run at their own pinned
-# thread counts, and a sign-off run of -j 6 is counted as 5 cores, since
-# most of its checks wait on one tool at a time. The antenna deck asks for 8
-# threads but keeps about one core busy, so a probe counts 2.
-STEPS = [
+# failure. The flows, the ECO and the views run at their own pinned thread
+# counts, and a sign-off run of -j 6 is counted as 5 cores, since most of its
+# checks wait on one tool at a time. The antenna deck asks for 8 threads but
+# keeps about one core busy, so a probe counts 2.
+
+# Release 1.2
+# The 1.2 flow copies the tie cells of the block flow, so a step of its own
+# builds them before the two flows go on side by side. Release 1.2 keeps the
+# floorplan and scan chains of the block flow, and its sign-off starts from
+# the database of ECO 1.
+scan_odb = os.path.join(block, "3_scan.odb")
+final_1_2 = os.path.join(power1, "7_final.odb")
+
+STEPS_1_2 = [
+    # name              needs                         cores  command
+    ("ties",            [],                           8,     make + ["-C", "flow", "ties"]),
+    ("power1",          ["ties"],                     8,     make + ["power1"]),
+    ("block",           ["ties"],                     8,     make + ["-C", "flow", "all"]),
+    ("eco1",            ["block"],                    4,     make + ["eco1"]),
+    ("power_sources",   ["power1"],                   1,     sources_check(final_1_2)),
+    ("floorplan",       ["power1"],                   1,     pyroad + ["flow/check_floorplan.py", scan_odb, final_1_2, "--routed",
+                                                                       "--chains", os.path.join(block, "scan_chains.txt")]),
+    ("floorplan_self",  ["power1"],                   1,     pyroad + ["flow/check_floorplan_selftest.py", scan_odb, final_1_2,
+                                                                       "--scratch", os.path.join(build, "checks", "floorplan_power1")]),
+    ("scan_shift",      ["power1"],                   1,     make + ["scan-shift", "scan-shift-selftest",
+                                                                     "SCAN_NETLIST=" + os.path.join(power1, "7_final.v")]),
+    ("xcheck",          [],                           1,     make + ["xcheck", "xcheck-selftest"]),
+    ("formal",          [],                           1,     make + ["formal", "formal-selftest"]),
+    ("clock_slew",      ["power1"],                   1,     make + ["-C", "flow/power1", "clock-slew", "clock-slew-selftest"]),
+    ("vote_loop",       ["power1"],                   1,     make + ["-C", "flow/power1", "vote-loop"]),
+    ("power1_signoff",  ["eco1", "power1"],           5,     signoff_run("selenga_cfe_power1")),
+    ("views",           ["power1"],                   3,     make + ["views"]),
+    ("liberty_self",    ["views"],                    3,     make + ["-C", "flow/views", "check-liberty-selftest",
+                                                                     "BLOCK_RESULTS=" + power1]),
+    ("power1_antenna",  ["power1"],                   2,     make + ["antenna-probe-power1"]),
+    ("antenna_release", ["block"],                    2,     make + ["antenna-probe-release"]),
+    ("pair",            ["views"],                    3,     make + ["-C", "flow/pair", "all"]),
+    ("pair_self",       ["pair"],                     3,     make + ["-C", "flow/pair", "selftest"]),
+    ("flat_timing",     ["pair"],                     1,     make + ["-C", "flow/pair", "flat-timing"]),
+    ("pair_antenna",    ["pair"],                     2,     make + ["antenna-probe-pair-power1"]),
+    ("pair_signoff",    ["pair", "power1_signoff"],   5,     signoff_run("selenga_cfe_pair")),
+]
+
+# Release 1.1
+# The views and the pair of 1.1 have folders of their own, and the pair's
+# sign-off reads them and the run of ECO 1 through its [vars].
+VIEWS_1_1 = ["BLOCK_RESULTS=" + eco1, "VIEWS_RESULTS=" + os.path.join(build, "selenga_cfe_views_1.1"),
+             "VIEWS_SCRATCH=" + os.path.join(build, "views_scratch_1.1")]
+PAIR_1_1 = ["BLOCK_VIEWS=" + os.path.join(build, "selenga_cfe_views_1.1"),
+            "RESULTS_DIR=" + os.path.join(build, "selenga_cfe_pair_1.1"),
+            "SCRATCH_DIR=" + os.path.join(build, "pair_scratch_1.1")]
+PAIR_VARS_1_1 = ["-D", "results=build/selenga_cfe_pair_1.1", "-D", "block_views=build/selenga_cfe_views_1.1",
+                 "-D", "block_report=build/signoff/selenga_cfe_eco1/report.json"]
+
+STEPS_1_1 = [
     # name              needs                       cores  command
     ("block",           [],                         8,     make + ["-C", "flow", "all"]),
     ("floorplan",       ["block"],                  1,     make + ["-C", "flow", "check-floorplan", "ROUTED=1"]),
     ("floorplan_self",  ["block"],                  1,     make + ["-C", "flow", "check-floorplan-selftest", "ROUTED=1",
-                                                            "SELFTEST_DIR=" + os.path.join(PROJECT, "build", "checks", "floorplan")]),
-    ("power_sources",   ["block"],                  1,     pyroad + ["flow/power_sources.py", os.path.join(block, "7_final.odb"),
-                                                                     "signoff/selenga_cfe_block.toml", "--check"]),
-    ("scan_shift",      ["block"],                  1,     make + ["scan-shift", "scan-shift-selftest"]),
+                                                            "SELFTEST_DIR=" + os.path.join(build, "checks", "floorplan")]),
+    ("power_sources",   ["block"],                  1,     sources_check(os.path.join(block, "7_final.odb"))),
+    ("scan_shift",      ["block"],                  1,     make + ["scan-shift", "scan-shift-selftest", "SCAN_NETLIST="]),
     ("xcheck",          [],                         1,     make + ["xcheck", "xcheck-selftest"]),
     ("formal",          [],                         1,     make + ["formal", "formal-selftest"]),
     ("eco1",            ["block"],                  4,     make + ["eco1"]),
     ("block_signoff",   ["block"],                  5,     signoff_run("selenga_cfe")),
-    ("eco1_sources",    ["eco1"],                   1,     pyroad + ["flow/power_sources.py", os.path.join(eco1, "7_final.odb"),
-                                                                     "signoff/selenga_cfe_block.toml", "--check"]),
+    ("eco1_sources",    ["eco1"],                   1,     sources_check(os.path.join(eco1, "7_final.odb"))),
     ("eco1_signoff",    ["eco1"],                   5,     signoff_run("selenga_cfe_eco1")),
-    ("views",           ["eco1"],                   3,     make + ["views"]),
-    ("liberty_self",    ["views"],                  3,     make + ["-C", "flow/views", "check-liberty-selftest",
-                                                            "BLOCK_RESULTS=" + eco1]),
+    ("views",           ["eco1"],                   3,     make + ["views-1.1"]),
+    ("liberty_self",    ["views"],                  3,     make + ["-C", "flow/views", "check-liberty-selftest", *VIEWS_1_1]),
     ("eco1_antenna",    ["eco1"],                   2,     make + ["antenna-probe-eco1"]),
     ("antenna_release", ["block"],                  2,     make + ["antenna-probe-release"]),
-    ("pair",            ["views"],                  3,     make + ["-C", "flow/pair", "all"]),
-    ("pair_self",       ["pair"],                   3,     make + ["-C", "flow/pair", "selftest"]),
-    ("flat_timing",     ["pair"],                   1,     make + ["-C", "flow/pair", "flat-timing"]),
+    ("pair",            ["views"],                  3,     make + ["-C", "flow/pair", "all", *PAIR_1_1]),
+    ("pair_self",       ["pair"],                   3,     make + ["-C", "flow/pair", "selftest", *PAIR_1_1]),
+    ("flat_timing",     ["pair"],                   1,     make + ["-C", "flow/pair", "flat-timing", *PAIR_1_1]),
     ("pair_antenna",    ["pair"],                   2,     make + ["antenna-probe-pair-eco1"]),
-    ("pair_signoff",    ["pair", "eco1_signoff"],   5,     signoff_run("selenga_cfe_pair")),
+    ("pair_signoff",    ["pair", "eco1_signoff"],   5,     signoff_run("selenga_cfe_pair", *PAIR_VARS_1_1,
+                                                                       out="selenga_cfe_pair_1.1")),
 ]
+
+STEP_SETS = {"1.2": STEPS_1_2, "1.1": STEPS_1_1}
+
+# A need must be an earlier step of its set, so that no step can wait forever
+for release, steps in STEP_SETS.items():
+    for number, (name, needs, _, _) in enumerate(steps):
+        later = set(needs) - {step[0] for step in steps[:number]}
+        if later:
+            sys.exit(f"signoff_steps: {name} of release {release} needs {sorted(later)}, which are not earlier steps")
 
 # An OPEN verdict
 # signoff ends OPEN when all that failed is on the pending list. For the pair,
@@ -130,15 +197,24 @@ if args.selftest:
         os.unlink(handle.name)
         print(f"signoff_steps selftest: {label}: {'accepted, NOT caught' if accepted else 'refused'} ({why})")
         caught += not accepted
-    block_ok, why = open_accepted("block_signoff", pending)
-    print(f"signoff_steps selftest: OPEN of the block: {'accepted, NOT caught' if block_ok else 'refused'} ({why})")
-    caught += not block_ok
-    if not good or caught != len(bad_cases) + 1:
+    # The block's runs of both releases must never end OPEN
+    block_runs = sorted({name for steps in STEP_SETS.values() for name, _, _, command in steps
+                         if command[0] == "signoff" and name not in OPEN_ACCEPTED})
+    for name in block_runs:
+        block_ok, why = open_accepted(name, pending)
+        print(f"signoff_steps selftest: OPEN of {name}: {'accepted, NOT caught' if block_ok else 'refused'} ({why})")
+        caught += not block_ok
+    if not good or not block_runs or caught != len(bad_cases) + len(block_runs):
         sys.exit("signoff_steps selftest: FAIL")
     print(f"signoff_steps selftest: {caught} bad cases refused, the project's list accepted")
     sys.exit(0)
 
+STEPS = STEP_SETS[args.release]
+if args.out is None:
+    args.out = os.path.join(build, "signoff_steps" + ("" if args.release == "1.2" else "_" + args.release))
+
 if args.list:
+    print(f"release {args.release}")
     for name, needs, cores, command in STEPS:
         print(f"{name:16s} needs {','.join(needs) or '-':22s} {cores:2d} cores  {' '.join(command)}")
     sys.exit(0)

@@ -117,18 +117,65 @@ $(GDS): $(R)/clock_final.txt $(FLOW_DIR)/gds.py
 $(R)/layout.png: $(GDS) $(FLOW_DIR)/layout_image.py
 	$(call RUN,$(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py)
 
-# Worst paths of the vote loop after placement and after routing
-vote-loop: $(R)/vote_loop_place.txt $(R)/vote_loop_route.txt
-$(R)/vote_loop_place.txt: $(CTS) $(FLOW_DIR)/vote_loop.tcl
-	CORNERS=slow VOTE_LOOP_STAGE=place VOTE_LOOP_ODB=$(CTS) \
-	  $(OPENROAD) $(FLOW_DIR)/vote_loop.tcl > $(R)/logs/vote_loop_place.log 2>&1 || \
-	  (tail -20 $(R)/logs/vote_loop_place.log; exit 1)
-	@grep -E "^cycle" $@
-$(R)/vote_loop_route.txt: $(FINAL) $(FLOW_DIR)/vote_loop.tcl
+# Worst paths of the vote loop after power recovery and setup repair on
+# placement estimates, and on the final layout. The databases must exist:
+# this target reads them and builds nothing.
+vote-loop:
+	CORNERS=slow VOTE_LOOP_STAGE=cts VOTE_LOOP_ODB=$(CTS) \
+	  $(OPENROAD) $(FLOW_DIR)/vote_loop.tcl > $(R)/logs/vote_loop_cts.log 2>&1 || \
+	  (tail -20 $(R)/logs/vote_loop_cts.log; exit 1)
 	CORNERS=slow VOTE_LOOP_STAGE=route VOTE_LOOP_ODB=$(FINAL) \
 	  $(OPENROAD) $(FLOW_DIR)/vote_loop.tcl > $(R)/logs/vote_loop_route.log 2>&1 || \
 	  (tail -20 $(R)/logs/vote_loop_route.log; exit 1)
-	@grep -E "^cycle" $@
+	@grep -E "^cycle" $(R)/vote_loop_cts.txt $(R)/vote_loop_route.txt
+	@! grep -q "^FAIL" $(R)/logs/vote_loop_cts.log $(R)/logs/vote_loop_route.log
 
 clean:
 	rm -rf $(R)
+
+# ===========================================================================
+# Clock slew
+# ===========================================================================
+# Relative paths are taken from the project folder. The check extracts into
+# its own folder, so it never overwrites the SPEF files of a run.
+CLOCK_SLEW_ODB          ?= $(FINAL)
+CLOCK_SLEW_RESULTS      ?= $(R)/clock_slew
+CLOCK_SLEW_LIMIT_PS     ?= 150
+CLOCK_SLEW_LOW_LIMIT_PS ?= 20
+
+clock_slew_path = $(abspath $(if $(filter /%,$(1)),$(1),$(PROJECT_DIR)/$(1)))
+SLEW_ODB     := $(call clock_slew_path,$(CLOCK_SLEW_ODB))
+SLEW_RESULTS := $(call clock_slew_path,$(CLOCK_SLEW_RESULTS))
+
+# A session holds the constraints of one mode, so each mode runs on its own.
+# Both modes run before the verdict, so that a failing mode does not hide the
+# other one.
+CLOCK_SLEW_SESSION = CORNERS="slow typ fast" RESULTS_DIR=$(1) CLOCK_SLEW_ODB=$(SLEW_ODB) \
+                     CLOCK_SLEW_LIMIT_PS=$(2) CLOCK_SLEW_MODE=$(3) SDC_MODE=$(4) \
+                     $(OPENROAD) $(POWER1_DIR)/clock_slew.tcl > $(1)/logs/clock_slew_$(3).log 2>&1 || \
+                     { status=1; grep -h -E "^(Error|\[ERROR|SDC error)" $(1)/logs/clock_slew_$(3).log; }
+CLOCK_SLEW_CHECK   = mkdir -p $(1)/logs && rm -f $(1)/clock_slew*.txt && status=0; \
+                     $(call CLOCK_SLEW_SESSION,$(1),$(2),func,$(SDC_FUNC)); \
+                     $(call CLOCK_SLEW_SESSION,$(1),$(2),shift,$(SDC_SHIFT)); \
+                     cat $(1)/clock_slew_func.txt $(1)/clock_slew_shift.txt > $(1)/clock_slew.txt 2>/dev/null; \
+                     cat $(1)/clock_slew.txt; exit $$status
+
+.PHONY: clock-slew clock-slew-selftest
+clock-slew:
+	@$(call CLOCK_SLEW_CHECK,$(SLEW_RESULTS),$(CLOCK_SLEW_LIMIT_PS))
+
+# The low limit must make both modes fail at typ with a complete table, and
+# the real limit must pass on the same database
+clock-slew-selftest:
+	@echo "Clock slew at $(CLOCK_SLEW_LOW_LIMIT_PS) ps, which must fail"
+	@if ($(call CLOCK_SLEW_CHECK,$(SLEW_RESULTS)/low_limit,$(CLOCK_SLEW_LOW_LIMIT_PS))); then \
+	  echo "CLOCK SLEW SELFTEST FAIL: the check passes at $(CLOCK_SLEW_LOW_LIMIT_PS) ps"; exit 1; \
+	fi
+	@for mode in func shift; do \
+	  test "$$(grep -c "^FAIL $$mode typ: " $(SLEW_RESULTS)/low_limit/clock_slew.txt)" = 1 || \
+	    { echo "CLOCK SLEW SELFTEST FAIL: no FAIL line of $$mode at typ"; exit 1; }; \
+	done
+	@echo "Clock slew at $(CLOCK_SLEW_LIMIT_PS) ps, which must pass"
+	@($(call CLOCK_SLEW_CHECK,$(SLEW_RESULTS)/limit,$(CLOCK_SLEW_LIMIT_PS))) || \
+	  { echo "CLOCK SLEW SELFTEST FAIL: the check fails at $(CLOCK_SLEW_LIMIT_PS) ps"; exit 1; }
+	@echo "CLOCK SLEW SELFTEST PASS"

@@ -5,10 +5,17 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(POWER1_DIR)/antenna.tcl
+source $::env(POWER1_DIR)/padding.tcl
 load_stage $results/7_4_detail_route.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
-set_stage_parasitics
+
+# Parasitics of the routed database, as the detailed route stage extracted
+# them. Extraction here would drop the router's patches from the wiring,
+# which the repair route then refuses (DRT-1010).
+foreach corner $::corners {
+  read_spef -corner $corner $results/7_4_parasitics_$corner.spef
+}
 set before [clock_figures]
 
 set masters [dict create]
@@ -17,65 +24,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Skew
-# Each level of the tree, from the root down to the gate copies, leaf
-# buffers and SRAM clock pins, is read on the extracted arrivals at slow, and
-# a subtree whose latest sink comes more than the window before the latest
-# of its level gets a padding buffer at its input
-proc latest_below {iterm} {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock] ||
-      ([[$iterm getMTerm] getName] eq "CLK" && [$master getName] ne $::env(CLOCK_GATE_CELL))} {
-    return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-  }
-  set output [expr {[$master getName] eq $::env(CLOCK_GATE_CELL) ? "GCLK" : "X"}]
-  set latest 0.0
-  foreach load [[[$inst findITerm $output] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      set latest [expr {max($latest, [latest_below $load])}]
-    }
-  }
-  return $latest
-}
-
-proc pad_early_subtrees {clock} {
-  set levels {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^${clock}_tree((?:_\\d+)*)\$" [$inst getName] -> path]} {
-      dict lappend levels [regexp -all {_\d+} $path] [$inst findITerm A]
-    }
-  }
-  set inputs [lmap level [lsort -integer [dict keys $levels]] {dict get $levels $level}]
-  set banks {}
-  foreach driver [lindex $inputs end] {
-    foreach load [[[[$driver getInst] findITerm X] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend banks $load
-      }
-    }
-  }
-  set padded 0
-  foreach level [concat [lrange $inputs 1 end] [lrepeat $::env(CLOCK_PAD_ROUNDS) $banks]] {
-    sta::find_timing_cmd 0
-    set arrivals [lmap iterm $level {latest_below $iterm}]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    foreach iterm $level arrival $arrivals {
-      if {$latest - $arrival > $::env(CLOCK_SKEW_WINDOW_ROUTED)} {
-        lassign [$iterm getAvgXY] found x y
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -load_pins $pin \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${clock}_pad
-        incr padded
-      }
-    }
-  }
-  return $padded
-}
-
 set padded 0
+# Only the gate copies, leaf buffers and SRAM pins are trimmed here
 foreach clock $::env(CLOCK_PORTS) {
-  incr padded [pad_early_subtrees $clock]
+  incr padded [pad_early_subtrees $clock $::env(CLOCK_SKEW_WINDOW_ROUTED) $::env(CLOCK_PAD_DELAY) 1]
 }
 puts "Padding buffers: $padded"
 

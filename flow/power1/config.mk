@@ -35,9 +35,18 @@ export GRT_LAYER_RC = Metal1 8.54576e-03 1e-10 Metal2 2.53519e-03 1.69121e-04 \
                       Metal5 6.84051e-04 8.57431e-05 TopMetal1 1.28e-05 1.108e-04
 export GRT_VIA_RC   = Via1 2.0e-03 Via2 2.0e-03 Via3 2.0e-03 Via4 2.0e-03 TopVia1 0.4e-03
 
-# Padding on routed arrivals
-# The 0.6 ns skew limit less the change that the repair route brings to the
-# padded arrivals and a margin for the corners
+# Padding on global-route and on routed arrivals
+# On the global routes the window is the 0.6 ns skew limit less the spread
+# of global-route arrivals about the routed ones. After detailed routing it
+# is the limit less the change that the repair route brings to the padded
+# arrivals and a margin for the corners.
+export CLOCK_SKEW_WINDOW_GRT    = 0.40
 export CLOCK_SKEW_WINDOW_ROUTED = 0.45
+export GRT_SETUP_MARGIN         = 0.0
+
+# Global-route estimates on the correlated layer values read setup about
+# 0.6 ns worse than extraction (run 19), so routing starts from -0.5 ns
+export GRT_WNS_LIMIT            = -0.5
+export CLOCK_PAD_DELAY          = 0.16
 export ECO_HOLD_MARGIN          = 0.05
 export ECO_SETUP_MARGIN         = 0.05

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # cts.tcl
-# Clock tree legalization, power recovery and repair
+# Clock tree legalization, power recovery and setup
 # ---------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -34,8 +34,9 @@ report_slack_by_clock $results/7_2_slack_after_recovery.txt
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
-# Hold, with the scan controls free so that shift paths are repaired too
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold waits for the padding on the global routes, since the tree is not
+# balanced yet and delay cells placed now would answer skew that padding
+# removes
 
 detailed_placement
 optimize_mirroring

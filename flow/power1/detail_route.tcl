@@ -30,5 +30,8 @@ while {$violations && $round < $::env(ANTENNA_ROUNDS)} {
 save_stage 7_4_detail_route
 
 set_stage_parasitics
+foreach corner $::corners {
+  file copy -force $results/parasitics_$corner.spef $results/7_4_parasitics_$corner.spef
+}
 write_run_report route [concat [list [format "%-24s %d" router_violations [route_drc_count]] \
   [format "%-24s %d" antenna_violations $violations]] [clock_figures]]

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(POWER1_DIR)/antenna.tcl
+source $::env(POWER1_DIR)/padding.tcl
 load_stage $results/7_2_cts.odb
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -45,14 +46,26 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
   error "no overflow total in the global route report"
 }
 
-# Slew, capacitance and hold on the global routes, repaired with incremental
-# routing. Extraction reads the long wires slower than these estimates, so
-# the margins are wide and every long wire gets a repeater.
+# Skew on the global routes
+# The layer values follow extraction, so these arrivals are within about
+# 0.1 ns of the routed ones for most sinks. The window leaves the rest to the
+# padding on routed arrivals after detailed routing.
 set_global_route_rc
 estimate_parasitics -global_routing
+set before [clock_figures]
 global_route -start_incremental
+set padded 0
+foreach clock $::env(CLOCK_PORTS) {
+  incr padded [pad_early_subtrees $clock $::env(CLOCK_SKEW_WINDOW_GRT) $::env(CLOCK_PAD_DELAY)]
+}
+puts "Padding buffers: $padded"
+
+# Slew, capacitance, setup and hold, repaired with incremental routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/7_3_congestion_repair.rpt
@@ -64,7 +77,8 @@ estimate_parasitics -global_routing
 
 save_stage 7_3_global_route
 write_run_report groute [concat [list [format "%-24s %d" input_diodes $diodes] \
-  [format "%-24s %d" overflow $overflow]] [clock_figures]]
+  [format "%-24s %d" overflow $overflow] [format "%-24s %d" padding_buffers $padded]] \
+  [lmap line $before {string cat "before_" $line}] [clock_figures]]
 
 # Detailed routing is worth its time only within a margin of the target
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

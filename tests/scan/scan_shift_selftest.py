@@ -15,7 +15,8 @@ WORK = os.path.join(PROJECT, "build", "checks", "scan_selftest")
 # the scan input of one flop of chain 5 is cut
 FAULTS = {2: "swap:2:300", 5: "cut:5:400"}
 
-command = [sys.executable, os.path.join(PROJECT, "tests", "scan", "scan_shift.py"), "--out", WORK]
+# Options such as --netlist go on to the check
+command = [sys.executable, os.path.join(PROJECT, "tests", "scan", "scan_shift.py"), "--out", WORK, *sys.argv[1:]]
 for fault in FAULTS.values():
     command += ["--fault", fault]
 result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
