@@ -687,64 +687,72 @@ Routed, the insertion delay is 2.511 ns and the skew 0.482 ns at slow; the clock
 Release 1.2 keeps the synthesized netlist, outline, pins and macro placement of 1.1 and rebuilds
 the clock structure and the repairs after it, to bring the clock network to at most 9.6 mW and
 the block to at most 56.0 mW on the workload of 1.1, with the insertion delay at most 2.6 ns at
-slow, 0.1 ns inside the limit. The settings are in ``flow/power1/config.mk``.
+slow, 0.1 ns inside the limit. Its flow starts from the placed tie cells of the block flow, and
+its settings are in ``flow/power1/config.mk``.
 
 Clock gates
     A gate copy drives its registers directly, at most eight (the Liberty fanout limit) and at
     most 30 fF of estimated load: the registers' clock pins plus the minimum spanning wire over
-    the group and the copy. ``sg13g2_slgcp_1`` reaches about 128 ps of output slew at 30 fF at
-    the typical corner, which leaves 22 ps of the 150 ps limit for routing. Groups are cut from
-    the placed registers by halving along the longer side, so copies are made for load, fanout
-    and distance, not for every five registers. No gate drives leaf buffers: the extra stage
-    costs 0.3 to 0.6 ns at slow, and the budget of 2.6 ns has no room for it under every gate.
+    the group and the copy, within 60 um. ``sg13g2_slgcp_1`` reaches about 130 ps of output slew
+    at 30 fF at the typical corner, inside the 150 ps limit. Groups grow from a corner of each
+    gate's placed registers by nearest neighbors while they stay within these bounds, which packs
+    the scattered registers of an enable into 1,092 copies (5.1 registers each), where halving
+    their box gave 1,712. No gate drives leaf buffers, since the extra stage costs 0.2 to 0.3 ns at
+    slow under every gate.
 
 Leaf buffers
-    Free registers hang on ``sg13g2_buf_4`` leaf buffers of at most eight registers within 60 um.
+    Free registers hang on ``sg13g2_buf_4`` leaf buffers of at most eight registers and 60 fF
+    within 60 um, which gives 39.
 
 Tree
     The sinks of the tree are the gate copies, the leaf buffers and the twelve SRAM clock pins.
-    The tree leaves drive at most eight sinks, and the levels above branch by four except the
-    level above the leaves, which branches by up to eight, the least depth whose leaves hold every
-    sink: about 1,000 sinks give a root and three levels (128 leaf drivers), one level fewer than
-    1.1. Each buffer is sized by its estimated load (``sg13g2_buf_4`` to 60 fF, ``sg13g2_buf_8`` to
-    120 fF, ``sg13g2_buf_16`` above) and placed at the centre of its children; a centre that falls
-    on a macro or inside its 40 um halo moves to the nearest point outside the halo, in the
-    channel, so that legalization does not carry it away from its children. The trunk of two
-    ``sg13g2_buf_16`` stages on double width and spacing is kept.
+    The tree leaves drive at most eight sinks, and the branching of each level is the least
+    product of factors up to eight, in rising order from the root, that holds every sink: the
+    1,106 sinks of ``clk_cf`` give a root and levels of 4, 5 and 7 (140 leaf drivers), one level
+    fewer than 1.1, and ``hclk`` a root over 5. Each buffer is placed at the centre of its
+    children, and a centre that falls on a macro or inside its 40 um halo moves to the nearest
+    point outside the halo, in the channel, so that legalization does not carry it away. It is
+    then sized for its load at that place (``sg13g2_buf_4`` to 60 fF, ``sg13g2_buf_8`` to 120 fF,
+    ``sg13g2_buf_16`` above). The trunk of two ``sg13g2_buf_16`` stages on double width and
+    spacing is kept.
 
 SRAM clocks
-    The SRAM clock pins hang on tree leaves, one gate stage (about 0.3 ns at slow) ahead of the
-    registers, for their read paths and input hold. They count in the skew, and padding lifts a
-    tap only if it falls outside the window.
+    The SRAM clock pins hang on tree leaves, one gate stage (0.15 to 0.45 ns at slow) ahead of
+    the registers, for their read paths and input hold. They count in the skew, and padding
+    lifts a tap only if it falls outside the window.
 
 Padding
-    Skew is balanced on clock arrivals from the routed, extracted block, not on placement
-    estimates, which read 0.15 to 0.37 ns less skew than routing in every run of 1.0. After
-    detailed routing each level of the tree, from the root down to the gate copies, leaf buffers
-    and SRAM pins, is read at slow, and every subtree whose latest sink arrives more than the
-    window before the latest sink of its level gets a ``sg13g2_buf_2`` at its input. The window
-    is 0.6 ns less the change that the following repair route brings to the arrivals and less a
-    margin for the corner spread, 0.45 ns to start; the run records give the measured change. No
-    saving is counted from padding until the routed skew of the final database allows it.
+    Skew is balanced twice, never on placement estimates. On the global routes, with layer
+    values correlated to extraction in place of the technology LEF's (whose Metal2 capacitance is
+    about half of the extracted value), each level from the root down to the gate copies, leaf
+    buffers and SRAM pins is read at slow on one timing snapshot, and a subtree whose latest sink
+    is more than 0.40 ns before the latest of its level gets as many ``sg13g2_buf_2`` buffers as
+    close the gap to the window, at 0.16 ns each, with the padding of its parents counted. After
+    detailed routing the gate copies, leaf buffers and SRAM pins are read again on the extracted
+    arrivals and trimmed to a window of 0.45 ns, the 0.6 ns limit less a margin for the repair
+    route and the corners. No saving is counted from padding until the routed skew allows it.
 
 Repair order
     After the tree, on placement estimates: design repair, power recovery
     (``repair_timing -recover_power``) with ``scan_en`` and ``scan_mode`` held low, then setup
-    repair with a margin of 0.4 ns (scan controls held low), then hold repair with a margin of
-    0.05 ns. Power recovery keeps no margin of its own, so setup repair with the stated margin
-    follows it. The binding path is the vote loop in the pair's flat timing (+0.114 ns in 1.1),
-    and the vote loop is reported after placement and after routing. On the global routes:
-    design repair and hold repair to 0.1 ns, on wire values correlated to extraction. After
-    detailed routing and padding: hold repair to 0.05 ns and setup repair on extracted parasitics,
-    then a repair route of the changed nets. Hold is met by skew first and delay cells second.
+    repair with a margin of 0.4 ns (scan controls held low). Hold waits for the first padding.
+    On the global routes: padding, design repair, setup repair, and hold repair to 0.1 ns with
+    the slow and fast corners loaded. After detailed routing, on the extracted parasitics: the
+    second padding, setup repair with a margin of 0.35 ns and hold repair to 0.05 ns, then a
+    repair route of the changed nets. The margin after routing covers the pair's flat timing,
+    which read the vote loop inside a block 0.27 ns worse than the block's own sign-off in
+    run 16. Hold is met by skew
+    first and delay cells second.
 
 Antennas
     The flow's antenna check and repair read each SRAM input's own ratio (section 11.5), by
-    scaling the SRAM's gate areas in the session by (200 - own ratio) / 200. Each BIST address
-    pin that reaches its gate only on Metal3 gets a tie cell of its own, so that no Metal2 link
-    joins it to another pin, and the final stage fails if such a pin shares its net. The
-    functional ``ADDR[2]`` and ``ADDR[3]`` pins keep their drivers; the antenna probe of the
-    GDS judges them with the rest.
+    scaling the SRAM's gate areas in the session by (200 - own ratio) / 200. Each of the 24 BIST
+    address pins that reach their gate only on Metal3 gets a tie cell of its own, so that no
+    Metal2 link joins it to another pin, and the final stage fails if such a pin shares its tie
+    net. The functional ``ADDR[2]`` and ``ADDR[3]`` pins keep their drivers, and the antenna probe
+    of the GDS judges them with the rest.
+
+The targets of 1.2 are listed below.
 
 =================================  =================  ================================
 Figure of 1.2                      Target             Judged by
@@ -753,8 +761,8 @@ Clock network power, workload      <= 9.6 mW          sign-off ``clock_power_mw`
 Total power, workload              <= 56.0 mW         sign-off ``power_mw``
 ``clk_cf`` insertion delay, slow   <= 2.6 ns          ``flow/clock_report.tcl``
 ``clk_cf`` skew, slow              <= 0.6 ns          ``flow/clock_report.tcl``
-Clock-pin slew, typical            <= 150 ps          sign-off
-Hold, fast, SRAM inputs included   >= 0               sign-off, ``flow/clock_report.tcl``
+Clock-pin slew, typical            <= 150 ps          sign-off, ``flow/power1/clock_slew.tcl``
+Hold, slow and fast, SRAM inputs   >= 0               sign-off, ``flow/clock_report.tcl``
 Pair flat timing, every endpoint   >= 0               ``flow/pair/flat_timing.tcl``
 =================================  =================  ================================
 

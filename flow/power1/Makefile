@@ -57,7 +57,7 @@ $(OWN_TIES): $(TIES) $(POWER1_DIR)/own_ties.py
 	$(call RUN,$(PYROAD) $(POWER1_DIR)/own_ties.py)
 
 # Placement
-$(LEAVES): $(OWN_TIES) $(POWER1_DIR)/clock_gates.py $(POWER1_DIR)/clock_plan.py
+$(LEAVES): $(OWN_TIES) $(POWER1_DIR)/clock_gates.py $(POWER1_DIR)/clock_plan.py $(POWER1_DIR)/config.mk
 	$(call RUN,$(PYROAD) $(POWER1_DIR)/clock_gates.py)
 	grep -E "^(Clock|Leaf)" $(R)/logs/6_4_clock_leaves.log
 
@@ -89,6 +89,7 @@ $(DRT): $(GRT) $(POWER1_DIR)/detail_route.tcl $(POWER1_DIR)/antenna.tcl
 # Padding on routed arrivals and the repair route
 $(BALANCE): $(DRT) $(POWER1_DIR)/clock_balance.tcl $(POWER1_DIR)/antenna.tcl
 	$(call RUN,$(OPENROAD) $(POWER1_DIR)/clock_balance.tcl)
+	@! grep "RCX-0114" $(R)/logs/7_5_clock_balance.log || (rm -f $@; exit 1)
 	cat $(R)/run_balance.txt
 
 # Clock report of a stage, which fails on a slow-corner limit
@@ -102,6 +103,7 @@ $(R)/clock_route.txt: $(BALANCE) $(FLOW_DIR)/clock_report.tcl
 # Final database, netlist and layout
 $(FINAL): $(R)/clock_route.txt $(POWER1_DIR)/final.tcl $(POWER1_DIR)/antenna.tcl $(POWER1_DIR)/check_own_ties.py
 	$(call RUN,$(OPENROAD) $(POWER1_DIR)/final.tcl)
+	@! grep "RCX-0114" $(R)/logs/7_final.log || (rm -f $@; exit 1)
 	$(PYROAD) $(POWER1_DIR)/check_own_ties.py $(FINAL) > $(R)/logs/check_own_ties.log 2>&1 || \
 	  (tail -20 $(R)/logs/check_own_ties.log; rm -f $@; exit 1)
 	cat $(R)/run_final.txt

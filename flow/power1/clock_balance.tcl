@@ -31,11 +31,35 @@ foreach clock $::env(CLOCK_PORTS) {
 }
 puts "Padding buffers: $padded"
 
+# Nets that antenna diodes joined after global routing have no complete
+# global route, and a repair that touches one stops (RSZ-0074), so they and
+# their drivers are held through the repairs
+set held_nets {}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} continue
+  lappend held_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend held_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set held_nets [get_nets $held_nets]
+set held_cells [get_cells [lsort -unique $held_cells]]
+set_dont_touch $held_nets
+set_dont_touch $held_cells
+puts "Held for the repairs: [llength $held_nets] nets, [llength $held_cells] drivers"
+
 # Setup, then hold, on the extracted parasitics
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+unset_dont_touch $held_nets
+unset_dont_touch $held_cells
 
 # Only new and resized cells are legalized
 set changed {}
@@ -65,6 +89,12 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+# The trunk on its non-default rule is routed again whole: the repair route
+# otherwise rips up a piece of it near a marker and leaves the port net
+# starting off its pin, which extraction cannot follow (RCX-0114)
+foreach net [get_nets [list $::env(CLOCK_TRUNK_PORT) $::env(CLOCK_TRUNK_PORT)_trunk_*]] {
+  dict set nets [get_full_name $net] [$block findNet [get_full_name $net]]
 }
 dict for {name net} $nets {
   set wire [$net getWire]

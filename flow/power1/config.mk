@@ -12,9 +12,11 @@ export RESULTS_DIR        = $(POWER1_RESULTS_DIR)
 export POWER1_RESULTS_DIR ?= $(PROJECT_DIR)/build/selenga_cfe_power1
 
 # Clock gates and leaf buffers
-# sg13g2_slgcp_1 reaches 128 ps of slew at 30 fF at the typical corner
+# sg13g2_slgcp_1 reaches 128 ps of slew at 30 fF at the typical corner, and
+# routed groups of 30 fF estimated load reached 161 ps (run 19), so groups
+# are bounded at 27 fF
 export CLOCK_GATE_MAX_FANOUT = 8
-export CLOCK_GATE_MAX_LOAD   = 0.030
+export CLOCK_GATE_MAX_LOAD   = 0.027
 export CLOCK_GATE_MAX_SPAN   = 60
 export CLOCK_LEAF_MAX_FANOUT = 8
 export CLOCK_LEAF_MAX_LOAD   = 0.060
@@ -25,6 +27,8 @@ export CLOCK_MAX_BRANCHING   = 8
 
 # Timing repair after the clock tree
 export RECOVER_POWER_PCT     = 100
+export RESET_PORT            = rst_cf_n
+export DELAY_CELLS           = sg13g2_dlygate*
 
 # Wire values for global-route estimates, per um, correlated to extraction
 # on Metal2 to Metal5. The technology LEF gives Metal2 about half the
@@ -49,4 +53,8 @@ export GRT_SETUP_MARGIN         = 0.0
 export GRT_WNS_LIMIT            = -0.5
 export CLOCK_PAD_DELAY          = 0.16
 export ECO_HOLD_MARGIN          = 0.05
-export ECO_SETUP_MARGIN         = 0.05
+
+# The pair's flat timing read the vote loop inside a block 0.27 ns worse
+# than the block's own sign-off in run 16, so setup is repaired on the
+# extracted block to 0.35 ns
+export ECO_SETUP_MARGIN         = 0.35

@@ -27,9 +27,51 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
 # Recovery keeps no setup margin and, with the scan controls free, the
 # scan enable path would set its worst slack, so both run in functional mode
 # and setup repair with the full margin follows before any hold repair.
+#
+# Recovery leaves the reset tree, the drivers of the SRAM inputs and the
+# delay cells alone. The reset reaches its pins through the scan bypass in
+# shift mode within a 10 ns bound that this functional session does not
+# time, and in run 19 recovery turned the tree's buffers into delay cells and
+# broke that bound. The SRAM inputs are reached through the macro halo on
+# wires longer than their estimates, and two downsized drivers broke the
+# slew limit there once routed.
+set held {}
+set nets [list [[[ord::get_db_block] findBTerm $::env(RESET_PORT)] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master findMTerm CLK] ne "NULL" ||
+        [lsearch -exact $held [$inst getName]] >= 0} continue
+    lappend held [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend held [[$other getInst] getName]
+      }
+    }
+  }
+}
+set held [get_cells [lsort -unique $held]]
+puts "Held through recovery: [llength $held] cells"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slack_by_clock $results/7_2_slack_before_recovery.txt
+set_dont_touch $held
+set_dont_use [get_lib_cells */$::env(DELAY_CELLS)]
 repair_timing -recover_power $::env(RECOVER_POWER_PCT)
+unset_dont_use [get_lib_cells */$::env(DELAY_CELLS)]
+unset_dont_touch $held
 report_slack_by_clock $results/7_2_slack_after_recovery.txt
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
