@@ -56,15 +56,17 @@ def sources_check(odb):
 # The 1.2 flow copies the tie cells of the block flow, so a step of its own
 # builds them before the two flows go on side by side. Release 1.2 keeps the
 # floorplan and scan chains of the block flow, and its sign-off starts from
-# the database of ECO 1.
+# the database of ECO 1. Both flows are pinned at 8 threads but spend much of
+# their time in single-threaded steps, so each counts 7 cores and the two run
+# side by side.
 scan_odb = os.path.join(block, "3_scan.odb")
 final_1_2 = os.path.join(power1, "7_final.odb")
 
 STEPS_1_2 = [
     # name              needs                         cores  command
     ("ties",            [],                           8,     make + ["-C", "flow", "ties"]),
-    ("power1",          ["ties"],                     8,     make + ["power1"]),
-    ("block",           ["ties"],                     8,     make + ["-C", "flow", "all"]),
+    ("power1",          ["ties"],                     7,     make + ["power1"]),
+    ("block",           ["ties"],                     7,     make + ["-C", "flow", "all"]),
     ("eco1",            ["block"],                    4,     make + ["eco1"]),
     ("power_sources",   ["power1"],                   1,     sources_check(final_1_2)),
     ("floorplan",       ["power1"],                   1,     pyroad + ["flow/check_floorplan.py", scan_odb, final_1_2, "--routed",

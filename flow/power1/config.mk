@@ -23,7 +23,10 @@ export CLOCK_LEAF_MAX_LOAD   = 0.060
 export CLOCK_LEAF_MAX_SPAN   = 60
 
 # Clock tree
+# The clock reports fail above the insertion target of 1.2, 0.1 ns inside
+# the 2.7 ns limit
 export CLOCK_MAX_BRANCHING   = 8
+export CLOCK_INSERTION_LIMIT = 2.6
 
 # Timing repair after the clock tree
 export RECOVER_POWER_PCT     = 100
@@ -48,9 +51,10 @@ export CLOCK_SKEW_WINDOW_GRT    = 0.40
 export CLOCK_SKEW_WINDOW_ROUTED = 0.45
 export GRT_SETUP_MARGIN         = 0.0
 
-# Global-route estimates on the correlated layer values read setup about
-# 0.6 ns worse than extraction (run 19), so routing starts from -0.5 ns
-export GRT_WNS_LIMIT            = -0.5
+# Global-route estimates on the correlated layer values read setup 0.54
+# to 0.61 ns worse than extraction after detailed routing (runs 19 and 20),
+# so routing starts from -0.8 ns and the routed repair takes the rest
+export GRT_WNS_LIMIT            = -0.8
 export CLOCK_PAD_DELAY          = 0.16
 export ECO_HOLD_MARGIN          = 0.05
 

@@ -52,17 +52,20 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
 # padding on routed arrivals after detailed routing.
 set_global_route_rc
 estimate_parasitics -global_routing
-set before [clock_figures]
 global_route -start_incremental
+
+# Slew and capacitance first, since design repair also buffers long clock
+# nets, and arrivals read before it move once it has run (run 19)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
+set before [clock_figures]
 set padded 0
 foreach clock $::env(CLOCK_PORTS) {
   incr padded [pad_early_subtrees $clock $::env(CLOCK_SKEW_WINDOW_GRT) $::env(CLOCK_PAD_DELAY)]
 }
 puts "Padding buffers: $padded"
 
-# Slew, capacitance, setup and hold, repaired with incremental routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-  -max_wire_length $::env(MAX_WIRE_LENGTH)
+# Setup and hold, repaired with incremental routing
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
