@@ -189,20 +189,20 @@ P4     Serious   Two BIST address pins gated on Metal3   A tie cell of its own f
                  neighbor's gate through a Metal2 jog    in the final stage; antenna       of the pair of 1.2;
                  (ratio about 217), which the flow's     check and repair with each SRAM   the final stage's
                  check read as about 11.                 input's own ratio.                tie check
-C1     Serious   At 30 fF a gate copy reaches about      The limit of the sign-off is      clock-pin slew at
-                 132 ps at typical and 204 ps at slow,   150 ps at typical, which the      every tree pin, each
-                 and the root net of a ``buf_16`` 155    plan meets with a 30 fF bound     corner and mode, on
-                 to 230 ps at slow.                      estimated from Liberty at         the final layout
-                                                         typical. The slow figures are
-                                                         reported and stay open against
-                                                         a slow-corner reading of the
-                                                         limit.
+C1     Serious   At 30 fF a gate copy reaches about      The sign-off's limit is 150 ps    clock-pin slew at
+                 132 ps at typical and 204 ps at slow,   at typical. Routed groups of 30   every tree pin, each
+                 and the root net of a ``buf_16`` 155    fF reached 161 ps there (run      corner and mode, on
+                 to 230 ps at slow.                      19), so groups are bounded at     the final layout
+                                                         27 fF. The slow figures are
+                                                         reported, not judged (214.5 ps
+                                                         in 1.1).
 C2     Serious   Halving the register boxes of 1.1       Groups grow from a corner by      clock stages of 1.2:
-                 gives 1,320 to 1,680 copies, which do   nearest neighbors within the      1,092 copies, 1,106
-                 not fit a root and three levels.        load bound (1,092 copies on the   clock sinks and a
-                                                         placed 1.1 database), and the     tree of branchings 4,
-                                                         tree takes the least depth with   5 and 7 (run 19)
-                                                         branchings up to eight.
+                 gives 1,320 to 1,680 copies, which do   nearest neighbors within the      copies, sinks and
+                 not fit a root and three levels.        load bound (1,187 copies at 27    branchings in the run
+                                                         fF on the placed 1.1 database),   records 19 and 20
+                                                         and the tree takes the least
+                                                         depth with branchings up to
+                                                         eight.
 C3     Serious   The 9.6 mW target rests on the          A budget for each class, padding  power by class of
                  padding count, which the plan does not  included (run record 18), and     each routed run
                  estimate (at most about 380 buffers).   padding counted in every run.

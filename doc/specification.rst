@@ -657,7 +657,8 @@ the routed ratio of each input may reach only 200 less the input's ``ANTENNAMAXA
 SRAM abstract (72 to 82 on Metal2 for ``A_ADDR[4]`` to ``A_ADDR[9]`` and ``B_ADDR[4]`` to
 ``B_ADDR[9]``). ``A_ADDR[2]``, ``A_ADDR[3]``, ``B_ADDR[2]``, ``B_ADDR[3]`` and their BIST twins
 reach their gates only on Metal3, so their Metal2 inside the SRAM counts on any gate that a Metal2
-link joins to them. Release 1.1 meets both rules by ECO 1 (section 14).
+link joins to them. Release 1.1 meets both rules by ECO 1 (section 14), and release 1.2 in its
+flow (section 12.2).
 
 12 Clock Tree
 =============
@@ -805,7 +806,9 @@ between ``clk_cf`` and ``hclk`` are bounded by maximum delays of at most 10 ns.
 ===========
 
 Release 1.1 is release 1.0 with ECO 1, built by ``make eco1`` from the routed database of 1.0.
-The table lists the releases.
+Release 1.2 rebuilds the clock structure and the repairs after it from the placed tie cells of
+the block flow, on the same synthesized netlist, outline, pins and macro placement
+(section 12.2). The table lists the releases.
 
 =======  ==========  ==================================================================
 Release  Commit      Content
@@ -815,8 +818,16 @@ Release  Commit      Content
                      seven nets, and a Metal3 link in place of a Metal2 link on the tie
                      net of the BIST address pins, so that every SRAM input meets the
                      rule of section 11.5. No cell, port, pin or placement changes.
+1.2      61d693a     Clock power recovery: gate copies bounded by load, a tree of one
+                     level fewer, padding on global-route and routed arrivals, and
+                     repairs in the order of section 12.2, with tie cells of their own
+                     for the Metal3-gated BIST address pins. Same ports, pins, pin
+                     order, outline and logic as 1.1.
 =======  ==========  ==================================================================
 
 An ECO starts from the final database of the release before it, which ``make`` rebuilds from
 that release's RTL, constraints and flow stages, and is signed off in a configuration of its own
-with the block's locked limits and a [frozen] table against that database.
+with the block's locked limits and a [frozen] table against that database. Release 1.2 is built
+by ``make power1`` into ``build/selenga_cfe_power1`` and signed off in
+``signoff/selenga_cfe_power1.toml``, whose [frozen] table holds the ports, pins, pin order,
+outline and logic of the final database of 1.1.

@@ -42,6 +42,10 @@ export GRT_LAYER_RC = Metal1 8.54576e-03 1e-10 Metal2 2.53519e-03 1.69121e-04 \
                       Metal5 6.84051e-04 8.57431e-05 TopMetal1 1.28e-05 1.108e-04
 export GRT_VIA_RC   = Via1 2.0e-03 Via2 2.0e-03 Via3 2.0e-03 Via4 2.0e-03 TopVia1 0.4e-03
 
+# Antennas
+# Margin of the flow's antenna check on standard-cell gates, in percent
+export ANTENNA_CHECK_MARGIN = 5
+
 # Padding on global-route and on routed arrivals
 # On the global routes the window is the 0.6 ns skew limit less the spread
 # of global-route arrivals about the routed ones. After detailed routing it
