@@ -25,9 +25,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set padded 0
-# Only the gate copies, leaf buffers and SRAM pins are trimmed here
 foreach clock $::env(CLOCK_PORTS) {
-  incr padded [pad_early_subtrees $clock $::env(CLOCK_SKEW_WINDOW_ROUTED) $::env(CLOCK_PAD_DELAY) 1]
+  incr padded [pad_early_subtrees $clock $::env(CLOCK_SKEW_WINDOW_ROUTED) $::env(CLOCK_PAD_DELAY)]
 }
 puts "Padding buffers: $padded"
 

@@ -46,19 +46,17 @@ export GRT_VIA_RC   = Via1 2.0e-03 Via2 2.0e-03 Via3 2.0e-03 Via4 2.0e-03 TopVia
 # Margin of the flow's antenna check on standard-cell gates, in percent
 export ANTENNA_CHECK_MARGIN = 5
 
-# Padding on global-route and on routed arrivals
-# On the global routes the window is the 0.6 ns skew limit less the spread
-# of global-route arrivals about the routed ones. After detailed routing it
-# is the limit less the change that the repair route brings to the padded
-# arrivals and a margin for the corners.
-export CLOCK_SKEW_WINDOW_GRT    = 0.40
+# Padding on routed arrivals
+# The window is the 0.6 ns skew limit less the change that the repair route
+# brings to the padded arrivals and a margin for the corners
 export CLOCK_SKEW_WINDOW_ROUTED = 0.45
 export GRT_SETUP_MARGIN         = 0.0
 
 # Global-route estimates on the correlated layer values read setup 0.54
 # to 0.61 ns worse than extraction after detailed routing (runs 19 and 20),
-# so routing starts from -0.8 ns and the routed repair takes the rest
-export GRT_WNS_LIMIT            = -0.8
+# and before the clock is balanced, so routing starts from -1.0 ns and the
+# routed repair takes the rest
+export GRT_WNS_LIMIT            = -1.0
 export CLOCK_PAD_DELAY          = 0.16
 export ECO_HOLD_MARGIN          = 0.05
 

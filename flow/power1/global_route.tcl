@@ -5,7 +5,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(POWER1_DIR)/antenna.tcl
-source $::env(POWER1_DIR)/padding.tcl
 load_stage $results/7_2_cts.odb
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -46,26 +45,16 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
   error "no overflow total in the global route report"
 }
 
-# Skew on the global routes
-# The layer values follow extraction, so these arrivals are within about
-# 0.1 ns of the routed ones for most sinks. The window leaves the rest to the
-# padding on routed arrivals after detailed routing.
+# Slew, capacitance, setup and hold on the global routes, with layer values
+# correlated to extraction, repaired with incremental routing. The clock is
+# not padded here: the global-route arrivals of the upper tree levels stray
+# from the routed ones by up to 0.5 ns between branches, and padding on them
+# made the latest branch in run 20. Skew is balanced after detailed routing.
 set_global_route_rc
 estimate_parasitics -global_routing
 global_route -start_incremental
-
-# Slew and capacitance first, since design repair also buffers long clock
-# nets, and arrivals read before it move once it has run (run 19)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
-set before [clock_figures]
-set padded 0
-foreach clock $::env(CLOCK_PORTS) {
-  incr padded [pad_early_subtrees $clock $::env(CLOCK_SKEW_WINDOW_GRT) $::env(CLOCK_PAD_DELAY)]
-}
-puts "Padding buffers: $padded"
-
-# Setup and hold, repaired with incremental routing
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -80,8 +69,7 @@ estimate_parasitics -global_routing
 
 save_stage 7_3_global_route
 write_run_report groute [concat [list [format "%-24s %d" input_diodes $diodes] \
-  [format "%-24s %d" overflow $overflow] [format "%-24s %d" padding_buffers $padded]] \
-  [lmap line $before {string cat "before_" $line}] [clock_figures]]
+  [format "%-24s %d" overflow $overflow]] [clock_figures]]
 
 # Detailed routing is worth its time only within a margin of the target
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

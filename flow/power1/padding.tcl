@@ -81,15 +81,27 @@ proc pad_early_subtrees {clock window pad_delay {banks_only 0}} {
   }
 
   # Insertion
+  # A net that an antenna diode joined after global routing can refuse the
+  # buffer (RSZ-0074). That subtree stays as it is, and the clock report
+  # after the repair route judges the skew.
   set padded 0
+  set refused {}
   foreach {iterm count} $plan {
     lassign [$iterm getAvgXY] found x y
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $name]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${clock}_pad
+      if {[catch {insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -load_pins $pin \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name ${clock}_pad} message]} {
+        lappend refused "$name ($message)"
+        break
+      }
       incr padded
     }
+  }
+  foreach line $refused {
+    puts "Padding refused at $line"
   }
   return $padded
 }
