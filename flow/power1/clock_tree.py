@@ -106,6 +106,26 @@ def build(items, name, level, plan):
     return add_buffer(name, children, level)
 
 
+# SRAM clock taps
+# The two clock pins of an SRAM hang on a buffer of their own beside them. On
+# a tree leaf among distant gate copies, the wire along the macro edge gave
+# them 175 ps of slew at typical once routed (run 21).
+def sram_taps(sinks, clock):
+    macros = {}
+    for sink in sinks:
+        if sink[0].getInst().getMaster().isBlock():
+            macros.setdefault(sink[0].getInst().getName(), []).append(sink)
+    taps = []
+    for number, name in enumerate(sorted(macros)):
+        pins = macros[name]
+        x = sum(pin[1] for pin in pins) // len(pins)
+        y = sum(pin[2] for pin in pins) // len(pins)
+        x, y = channel_point(x, y, keepouts, core)
+        taps.append(add_buffer(f"{clock}_sram_{number}", pins, "SRAM taps", x, y, tap_master))
+    return [sink for sink in sinks if not sink[0].getInst().getMaster().isBlock()] + taps
+
+
+tap_master = db.findMaster(setting("CLOCK_SRAM_TAP_CELL"))
 levels = {}
 for clock in config["CLOCK_PORTS"].split():
     port = block.findBTerm(clock)
@@ -113,6 +133,7 @@ for clock in config["CLOCK_PORTS"].split():
     sinks = [(iterm, *pin_location(iterm), pin_cap(iterm.getInst().getMaster().getName(),
                                                    iterm.getMTerm().getName()))
              for iterm in port_net.getITerms()]
+    sinks = sram_taps(sinks, clock)
     plan = branch_plan(len(sinks))
     root = build(sinks, f"{clock}_tree", 1, plan)
 
@@ -127,7 +148,7 @@ for clock in config["CLOCK_PORTS"].split():
     root[0].connect(port_net)
     print(f"{clock}: {len(sinks)} sinks, branching {plan}")
 
-for level in sorted(levels):
+for level in sorted(levels, key=str):
     masters = {}
     for master, _, _ in levels[level]:
         masters[master] = masters.get(master, 0) + 1

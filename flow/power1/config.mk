@@ -27,6 +27,7 @@ export CLOCK_LEAF_MAX_SPAN   = 60
 # the 2.7 ns limit
 export CLOCK_MAX_BRANCHING   = 8
 export CLOCK_INSERTION_LIMIT = 2.6
+export CLOCK_SRAM_TAP_CELL   = sg13g2_buf_4
 
 # Timing repair after the clock tree
 export RECOVER_POWER_PCT     = 100
