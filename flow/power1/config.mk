@@ -59,7 +59,10 @@ export GRT_SETUP_MARGIN         = 0.0
 # routed repair takes the rest
 export GRT_WNS_LIMIT            = -1.0
 export CLOCK_PAD_DELAY          = 0.16
-export ECO_HOLD_MARGIN          = 0.05
+
+# The repair route after the routed hold repair moved the SRAM input hold by
+# up to 0.06 ns, and a margin of 0.05 ns left -0.010 ns at fast (run 21)
+export ECO_HOLD_MARGIN          = 0.10
 
 # The pair's flat timing read the vote loop inside a block 0.27 ns worse
 # than the block's own sign-off in run 16, so setup is repaired on the
