@@ -19,7 +19,11 @@ Run 11 is the closure at ``CANDIDATES`` = 9 in the working tree, whose sign-off 
 probe on its GDS. Run 13 is ``make signoff`` from a clean checkout of release 1.0 (commit
 84a4acf), and run 14 its sign-off run with the release bars. Run 15 is ECO 1 in the working tree,
 with its sign-off run and the antenna probe. Run 16 is ``make signoff`` from a clean checkout of
-release 1.1 (commit bf92de5), and run 17 the ECO's sign-off run with the release bars.
+release 1.1 (commit bf92de5), and run 17 the ECO's sign-off run with the release bars. Runs 18
+to 22 are release 1.2: run 18 breaks the clock power of 1.1 down by class, runs 19 and 20 are the
+flow of 1.2 in the working tree, and runs 21 and 22 are ``make signoff`` from clean checkouts of
+its candidates. Their WNS and hold are the sign-off's where a sign-off run was made, and the
+flow's own figures otherwise.
 
 The layout pictures are written by ``flow/layout_image.py`` from the final GDS of each level
 (``selenga_cfe_small.png`` at 360 pixels wide for the README).
@@ -44,5 +48,9 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 15   9           ECO 1      +0.388      0           +0.058      0         0           0.788      r15_eco1
 16   9           sign-off   +0.388      0           +0.058      0         0           0.788      r16_make_signoff_1_1
 17   9           release    +0.388      0           +0.058      0         0           0.788      r17_release_1_1
+18   9           power      n/a         n/a         n/a         n/a       n/a         0.788      r18_clock_power_1_1
+19   9           1.2 flow   +0.180      0           +0.05       0         see record  0.757      r19_power1_first_runs
+20   9           1.2 flow   +0.402      0           +0.043      0         0           0.755      r20_power1_closure
+21   9           sign-off   +0.487      0           +0.003      0         0           0.759      r21_make_signoff_1_2a
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 
