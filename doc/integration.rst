@@ -16,23 +16,26 @@ feeds it from its TopMetal2 grid and abuts up to four copies in one row, so that
 runs through the row with no routing between the copies. The function and the ports are those of
 the Selenga-CFE Specification and the Selenga-CFE Interface.
 
-Every figure below names the run that made it. The block is delivered as release 1.1, which
-is release 1.0 (commit 84a4acf) with ECO 1, a metal-only repair of the antenna rule at 13 SRAM
-address inputs (section 12). ECO 1 changes no cell, port, pin or placement of 1.0, and its timing
-equals that of 1.0 to the picosecond, so the figures of run 12, a ``make signoff`` from a clean
-checkout at ``CANDIDATES`` = 9, stand for both releases. Run 13, the same from a clean checkout
-of release 1.0, gave the same netlist and figures, and run 16, the same from a clean checkout of
-release 1.1 (commit bf92de5), also made ECO 1 and the views of 1.1.
+Every figure below names the run that made it. The block is delivered as release 1.2, whose
+candidate is commit 889c506 and which recovers clock power on the synthesized netlist of release 1.1 with the same
+ports, pins, pin order, outline, macro placement and logic, and rebuilds the clock structure and
+the repairs after it (Selenga-CFE Specification, section 12.2). Run 21, a ``make signoff`` from a
+clean checkout of commit ae236ad, the first complete flow of 1.2, made the figures of 1.2 given
+here; the candidate changes the SRAM clock taps and the routed hold repair after it. Where a section gives figures of release
+1.1, they come from runs 12 and 16 and name them; release 1.1 is commit bf92de5, release 1.0 with
+ECO 1, a metal-only repair of the antenna rule at 13 SRAM address inputs (section 12).
 The outline, the pins and the grid are those fixed at the first freeze.
 
 2 Hand-off Views
 ================
 
-``make views`` builds the views of release 1.1 from the ECO's database into
+``make views`` builds the views of release 1.2 from ``build/selenga_cfe_power1/`` into
 ``build/selenga_cfe_views/``, checks that every file of the set is present and complete, and
-checks every boundary arc of the three Liberty models against the routed block at its corner. Each model and its SPEF are written in a
-session that reads the libraries of its own corner alone. ``make views-1.0`` builds and checks the
-set of release 1.0 from the block flow's database into ``build/selenga_cfe_views_1.0/``.
+checks every boundary arc of the three Liberty models against the routed block at its corner.
+Each model and its SPEF are written in a session that reads the libraries of its own corner
+alone. ``make views-1.1`` and ``make views-1.0`` build and check the sets of release 1.1 (from the
+ECO's database) and of release 1.0 (from the block flow's) into ``build/selenga_cfe_views_1.1/``
+and ``build/selenga_cfe_views_1.0/``.
 
 The set contains these files.
 
@@ -60,9 +63,9 @@ are given in the table.
 ==========  ==========================  =============================
 Corner      Largest difference          Run
 ==========  ==========================  =============================
-slow        67.6 ps (clock to output)   runs 12 and 16
-typical     53.6 ps (clock to output)   runs 12 and 16
-fast        40.2 ps (clock to output)   runs 12 and 16 (estimate, section 11)
+slow        60.2 ps (clock to output)   run 21 (67.6 ps in 1.1)
+typical     48.5 ps (clock to output)   run 21 (53.6 ps in 1.1)
+fast        37.5 ps (clock to output)   run 21 (40.2 ps in 1.1; estimate, section 11)
 ==========  ==========================  =============================
 
 The mode constraints take their port budgets from the mean clock arrival of the block's own
@@ -166,18 +169,23 @@ passed with the two copies touching (run 12), so abutted copies need no gap betw
 latest arrival (insertion delay), the earliest arrival and the skew from each clock pin to its
 sinks on the final database. The ``clk_cf`` sinks include the twelve SRAM clock pins. The
 Selenga-CFE Specification, section 12, limits ``clk_cf`` to 2.7 ns of insertion delay and 0.6 ns
-of skew at slow.
+of skew at slow, and release 1.2 sets itself 2.6 ns (section 12.2).
 
 =========  =========  ======  ================  ==============  =========  =============================
 Clock      Corner     Sinks   Insertion (ns)    Earliest (ns)   Skew (ns)  Run
 =========  =========  ======  ================  ==============  =========  =============================
-clk_cf     slow       5,558   2.511             2.029           0.482      run 12
-clk_cf     typical    5,558   1.643             1.295           0.348      run 12
-clk_cf     fast       5,558   1.109             0.860           0.249      run 12 (estimate, section 11)
-hclk       slow       197     1.063             0.868           0.195      run 12
-hclk       typical    197     0.655             0.532           0.123      run 12
-hclk       fast       197     0.419             0.342           0.077      run 12 (estimate, section 11)
+clk_cf     slow       5,558   2.075             1.574           0.501      run 21
+clk_cf     typical    5,558   1.370             0.991           0.379      run 21
+clk_cf     fast       5,558   0.954             0.657           0.297      run 21 (estimate, section 11)
+hclk       slow       197     0.925             0.790           0.134      run 21
+hclk       typical    197     0.577             0.491           0.086      run 21
+hclk       fast       197     0.369             0.313           0.056      run 21 (estimate, section 11)
 =========  =========  ======  ================  ==============  =========  =============================
+
+Release 1.1 had 2.511 ns of insertion delay and 0.482 ns of skew at slow (run 12). The chip must
+use the insertion delay of release 1.2 for the row: about 0.44 ns less at slow than 1.1, which
+moves every copy's clock-to-output and input budgets by the same amount. The target of release
+1.2 is 2.6 ns at slow, 0.1 ns inside the limit.
 
 The Liberty models carry the same trees as minimum and maximum clock-tree arcs on ``clk_cf`` and
 ``hclk``, which the chip's clock tree can balance against.
@@ -412,8 +420,11 @@ sign-off and rests on the same view.
 12 Known Limits and Open Items
 ==============================
 
-The block ``selenga_cfe`` is signed off in both releases (runs 12 and 14 for 1.0, runs 16 and 17
-for 1.1). The pair ``selenga_cfe_pair`` is not, and the items below stay open.
+The block ``selenga_cfe`` is signed off in releases 1.0 and 1.1 (runs 12 and 14 for 1.0, runs 16
+and 17 for 1.1). Release 1.2 is in closure: its sign-off run passed in run 21, while its
+``make signoff`` failed the own clock slew check at the SRAM clock pins and the pair's flat hold
+at fast, both answered in the candidate. The pair ``selenga_cfe_pair`` is not signed off, and the
+items below stay open.
 
 =================================  =============================================================
 Item                               State
@@ -443,6 +454,12 @@ own wiring from the pin to its gate already reaches (72 to 82 on Metal2, given a
 each of the 13 SRAM pins of the seven signal nets and a Metal3 link on the tie net of the BIST
 address pins. The stricter deck then finds no marker in the block or in the pair (``make
 antenna-probe-eco1`` and ``make antenna-probe-pair-eco1``, run 16).
+
+Release 1.2 meets the rule in its own flow: its antenna check and repair read each SRAM input's
+own ratio and a 5% margin on standard-cell gates, and each BIST address pin that reaches its gate
+only on Metal3 has a tie cell of its own. The stricter deck finds no marker in the block or the
+pair of release 1.2 (``make antenna-probe-power1`` and ``make antenna-probe-pair-power1``, run
+21).
 
 A parent design that routes into an SRAM of its own should add the SRAM's ``ANTENNAMAXAREACAR``
 to the routed ratio of each input, as ``eco/antenna_views.tcl`` does for this block.

@@ -718,36 +718,40 @@ Tree
     spacing is kept.
 
 SRAM clocks
-    The SRAM clock pins hang on tree leaves, one gate stage (0.15 to 0.45 ns at slow) ahead of
-    the registers, for their read paths and input hold. They count in the skew, and padding
-    lifts a tap only if it falls outside the window.
+    The two clock pins of each SRAM hang on a ``sg13g2_buf_4`` tap of their own, placed beside
+    them outside the halo, and the tap is a sink of the tree like a gate copy. On a tree leaf
+    among distant gate copies the wire along the macro edge gave them 175 ps of slew at typical
+    (run 21). The taps count in the skew, and padding lifts a tap only if it falls outside the
+    window, which keeps the SRAM clocks early for their read paths and input hold.
 
 Padding
-    Skew is balanced twice, never on placement estimates. On the global routes, with layer
-    values correlated to extraction in place of the technology LEF's (whose Metal2 capacitance is
-    about half of the extracted value), each level from the root down to the gate copies, leaf
-    buffers and SRAM pins is read at slow on one timing snapshot, and a subtree whose latest sink
-    is more than 0.40 ns before the latest of its level gets as many ``sg13g2_buf_2`` buffers as
-    close the gap to the window, at 0.16 ns each, with the padding of its parents counted. After
-    detailed routing the gate copies, leaf buffers and SRAM pins are read again on the extracted
-    arrivals and trimmed to a window of 0.45 ns, the 0.6 ns limit less a margin for the repair
-    route and the corners. No saving is counted from padding until the routed skew allows it.
+    Skew is balanced on the clock arrivals of the routed and extracted block, never on placement
+    estimates, which read 0.15 to 0.37 ns less skew than routing in every run of 1.0, nor on
+    global routes, whose upper tree levels stray from the routed arrivals by up to 0.5 ns between
+    branches (run 20). After detailed routing each level of the tree, from the root down to the
+    gate copies, leaf buffers and SRAM taps, is read at slow on one timing snapshot, and a subtree
+    whose latest sink is more than the window before the latest of its level gets as many
+    ``sg13g2_buf_2`` buffers as close the gap, at 0.16 ns each, with the padding of its parents
+    counted. The window is 0.45 ns, the 0.6 ns limit less a margin for the repair route and the
+    corners. No saving is counted from padding until the routed skew allows it.
 
 Repair order
     After the tree, on placement estimates: design repair, power recovery
     (``repair_timing -recover_power``) with ``scan_en`` and ``scan_mode`` held low, then setup
-    repair with a margin of 0.4 ns (scan controls held low). Hold waits for the first padding.
-    On the global routes: padding, design repair, setup repair, and hold repair to 0.1 ns with
-    the slow and fast corners loaded. After detailed routing, on the extracted parasitics: the
-    second padding, setup repair with a margin of 0.35 ns and hold repair to 0.05 ns, then a
-    repair route of the changed nets. The margin after routing covers the pair's flat timing,
+    repair with a margin of 0.4 ns (scan controls held low). Recovery leaves the reset tree, the
+    drivers of the SRAM inputs and the delay cells alone. On the global routes: design repair,
+    setup repair and hold repair to 0.1 ns with the slow and fast corners loaded. After detailed
+    routing, on the extracted parasitics: padding, setup repair with a margin of 0.35 ns and hold
+    repair to 0.05 ns, then a repair route of the changed nets, with the trunk routed again whole. The margin after routing covers the pair's flat timing,
     which read the vote loop inside a block 0.27 ns worse than the block's own sign-off in
     run 16. Hold is met by skew
     first and delay cells second.
 
 Antennas
     The flow's antenna check and repair read each SRAM input's own ratio (section 11.5), by
-    scaling the SRAM's gate areas in the session by (200 - own ratio) / 200. Each of the 24 BIST
+    scaling the SRAM's gate areas in the session by (200 - own ratio) / 200, and reduce every
+    standard-cell gate area by a margin of 5%, since the flow's checker read a ratio 0.5% below
+    the kit's deck without its diode credit (run 20). Each of the 24 BIST
     address pins that reach their gate only on Metal3 gets a tie cell of its own, so that no
     Metal2 link joins it to another pin, and the final stage fails if such a pin shares its tie
     net. The functional ``ADDR[2]`` and ``ADDR[3]`` pins keep their drivers, and the antenna probe
@@ -818,7 +822,7 @@ Release  Commit      Content
                      seven nets, and a Metal3 link in place of a Metal2 link on the tie
                      net of the BIST address pins, so that every SRAM input meets the
                      rule of section 11.5. No cell, port, pin or placement changes.
-1.2      61d693a     Clock power recovery: gate copies bounded by load, a tree of one
+1.2      889c506     Candidate in closure. Clock power recovery: gate copies bounded by load, a tree of one
                      level fewer, padding on global-route and routed arrivals, and
                      repairs in the order of section 12.2, with tie cells of their own
                      for the Metal3-gated BIST address pins. Same ports, pins, pin

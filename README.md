@@ -13,80 +13,96 @@ abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
 ## Status
 
-Release 1.1 is commit bf92de5. It is release 1.0 (commit 84a4acf) with ECO 1, a metal-only
-repair of the antenna rule at the SRAM address inputs, made by `make eco1` on the routed database
-of 1.0, which `make` still rebuilds from the RTL, constraints and flow stages of 1.0. Run 16
-built release 1.1 with `make signoff` from a clean checkout of that commit (every step passed,
-the pair OPEN with only its `tool:` rows, exit 0), and run 17 passed the release bars of the
-ECO's configuration on that build. The commits after bf92de5 change only this README, `doc/`
-and `runs/`.
+Release 1.2 is in closure; its candidate is commit 889c506. It recovers clock power on the frozen
+RTL (commit d291d5e, `CANDIDATES` = 9) and the synthesized netlist of release 1.1, with the same
+ports, pins, pin order, outline, macro placement and logic: gate copies bounded by load instead of
+one for every five registers, a tree of one level fewer, padding decided on the routed and
+extracted clock arrivals, power recovery with the scan controls held low followed by setup and
+then hold repair, and a tie cell of its own for each BIST address pin that reaches its gate only
+on Metal3 (Selenga-CFE Specification, section 12.2). `make power1` builds it into
+`build/selenga_cfe_power1/` from the placed tie cells of the block flow. Run 21 was
+`make signoff` from a clean checkout of commit ae236ad, the first complete flow of 1.2; run 22,
+the same for the candidate, was still running when this README was written. The figures below
+come from run 21.
 
-The block is **signed off**: the whole runs of `signoff/selenga_cfe.toml` (release 1.0) and of
-`signoff/selenga_cfe_eco1.toml` (ECO 1, release 1.1) end in SIGNOFF PASS in run 16, and so does
-the ECO's run with the release bars (`--release`, run 17). The pair `selenga_cfe_pair`,
-rebuilt on the views of 1.1, is routed to GDS and its whole run ends in SIGNOFF OPEN with only `tool:` rows, so it is
-**not signed off**. The RTL has not changed since commit d291d5e (`CANDIDATES` = 9), and the
+Release 1.1 is commit bf92de5 (release 1.0, commit 84a4acf, with ECO 1), signed off in runs 16 and
+17. `make signoff-1.1` repeats its whole sign-off as in run 16; it was not run again in this job.
+
+The block of release 1.2 is **not yet signed off as a release**. The sign-off run of its first complete flow ends in SIGNOFF PASS (run 21), but `make signoff` of that commit failed three steps, answered in the flow by commit a4d8a48, whose `make signoff` (run 22) was still running when this README was written. The pair `selenga_cfe_pair`, rebuilt on the views of 1.2,
+is routed to GDS, and its whole run ends in SIGNOFF FAIL in run 21, on its record check (the figures of record were those of 1.1; renewed in commit 889c506) besides its `tool:` rows, so it is **not signed off**. The
 outline is the one fixed at the first freeze (Selenga-CFE Specification, section 11.1).
 
-ECO 1 places a Metal5 jumper beside each of the 13 SRAM pins of seven address nets and replaces
-a Metal2 link by a Metal3 link on the tie net of the BIST address pins. It adds, removes, moves
-and resizes no cell, and its [frozen] table holds ports, netlist, logic, clock tree, placement,
-base layers, pins, pin order and outline, with Metal1, Via1, Via3, TopVia1 and TopMetal1
-unchanged. The cause and the figures are in `runs/r15_eco1.rst`.
+Release 1.2 spends 7.63 mW in its clock network and 53.46 mW in all on the workload of 1.1,
+against 12.83 mW and 58.84 mW in release 1.1 (run 16) and the targets of 9.6 mW and 56.0 mW. The
+table gives the power by class, from `flow/power_classes.tcl` on the sign-off's own power report.
 
-The figures below come from run 16 (release 1.1), whose block flow gave the netlist and figures
-of runs 12 and 13 again. Timing, power and IR of the ECO equal those of release 1.0 to the last
-digit. Run records are in `runs/`, and the pair's layout picture is `runs/selenga_cfe_pair.png`.
+| Class | 1.1 (run 16) | 1.2 (run 21) |
+|---|---|---|
+| Clock gates | 4.236 (1,799) | 3.011 (1,187) |
+| Trunk and tree buffers | 2.918 (364) | 2.248 (189) |
+| Leaf buffers | 0.312 (80) | 0.182 (39) |
+| Padding buffers | 2.984 (1,148) | 0.390 (145) |
+| Clock wire | 2.378 | 1.799 |
+| **Clock network** | **12.828** | **7.631** |
+| Registers | 10.893 (5,731) | 10.860 (5,731) |
+| Logic | 8.132 | 8.061 |
+| Delay cells | 0.501 (894) | 0.426 (1,039) |
+| SRAMs | 26.486 (6) | 26.482 (6) |
+| **All** | **58.839** | **53.460** |
+
+The figures in the table come from run 21 unless a row names another run. Run records are
+in `runs/`, and the pair's layout picture is `runs/selenga_cfe_pair.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock clk_cf / hclk | 10.0 / 20.0 ns | 10.0 / 20.0 ns | sign-off |
-| Setup WNS, every mode and corner | >= 0 | +0.388 ns (func, slow) | sign-off |
-| Hold WNS, every mode and corner | >= 0 | +0.058 ns (func, fast) | sign-off |
-| clk_cf insertion delay, slow | <= 2.7 ns | 2.511 ns | flow/clock_report.tcl |
-| clk_cf skew, all sinks with SRAM clocks, slow | <= 0.6 ns | 0.482 ns | flow/clock_report.tcl |
-| Clock-pin slew, typical | <= 150 ps | 131.3 ps | sign-off |
-| SRAM input hold, 332 pins | >= 0 | +0.30 ns slow, +0.10 ns fast | flow/clock_report.tcl |
-| Slew, capacitance, fanout, port buffers | no violation | none | sign-off |
+| Clock network power, workload of 1.1 | <= 9.6 mW | 7.63 mW (12.83 mW in 1.1) | sign-off `clock_power_mw` |
+| Total power, workload of 1.1 | <= 56.0 mW | 53.46 mW (58.84 mW in 1.1) | sign-off `power_mw` |
+| Setup WNS, every mode and corner | >= 0 | +0.487 ns (func, slow), run 21 | sign-off |
+| Hold WNS, every mode and corner | >= 0 | +0.003 ns (func, fast), run 21 | sign-off |
+| clk_cf insertion delay, slow (typical, fast) | <= 2.6 ns (limit 2.7) | 2.075 ns (1.370, 0.954), run 21 | flow/clock_report.tcl |
+| clk_cf skew, all sinks with SRAM clocks, slow (typical, fast) | <= 0.6 ns | 0.501 ns (0.379, 0.297), run 21 | flow/clock_report.tcl |
+| Clock-pin slew at register clock pins, typical | <= 150 ps | 142.5 ps, run 21 | sign-off |
+| Clock slew at register and SRAM clock pins, typical (slow reported) | <= 150 ps | 174.6 ps at the clock pins of `u_outbuf` (236.7 ps slow): **fail** in run 21, fixed by SRAM clock taps in a4d8a48 | flow/power1/clock_slew.tcl |
+| SRAM input hold, 332 pins, slow / fast | >= 0 | +0.130 / -0.010 ns (flow extraction, run 21; sign-off +0.003 ns) | flow/clock_report.tcl |
+| Slew, capacitance, fanout, port buffers | no violation | none, run 21 | sign-off |
+| Gate copies, tree buffers, leaf buffers, padding, delay cells | as the plan | 1,187, 189, 39, 145, 1,039 (1.1: 1,799, 364, 80, 1,148, 894) | power by class |
 | Results per cycle, workload | >= 1.0 | 1.0 | sign-off |
-| Power on the workload | | 58.8 mW | sign-off |
-| Static IR drop, block, fed at the chip grid crossings | <= 2.5% | 0.094% VDD, 0.098% VSS | sign-off |
-| Utilization at floorplan | 52% fixed the outline | 52.36% (56.6% routed) | flow/floorplan.py |
-| Core outline, height / width | 1.25 | 1741.44 x 2177.28 um (1.2503) | flow/check_floorplan.py |
+| Static IR drop, block, fed at the chip grid crossings | <= 2.5% | 0.094% VDD, 0.077% VSS, run 21 | sign-off |
 | Die, fixed at the first freeze | 3,875,000 to 3,876,000 um2 | 1761.60 x 2199.96 um, 3,875,450 um2 | sign-off |
-| Placed cells | about 32,000 | 45,218 (33,078 logic cells) | sign-off |
-| Vote loop after placement, slow | >= 0 | +0.519 ns first cycle, +1.441 ns second (run 11, same netlist) | flow/vote_loop.tcl |
-| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 (3 of 3), 11 of 11 | sign-off |
-| Antenna rule with the SRAMs' own ratio (kit's deck without diode credit) | no marker | none in the block or the pair (76 markers on 18 gate shapes in 1.0) | flow/antenna_probe.py |
-| ECO 1: nets rerouted, cells added, removed, moved, resized | as the repair needs | 8, 0, 0, 0, 0 | sign-off |
-| ECO 1: slack against release 1.0 | no worse than 10 ps | setup and hold unchanged | sign-off |
-| Gate-level simulation, synthesized and final | every run | 24 of 24 | sign-off |
+| Interface of 1.1: ports, logic, pins, pin order, outline | unchanged | 5 of 5 kept | sign-off [frozen] |
+| Vote loop, slow, after recovery / final | >= 0 | +0.409 / +0.550 ns first cycle, run 21 | flow/vote_loop.tcl |
+| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 (3 of 3), 11 of 11, run 21 | sign-off |
+| Metal3-gated BIST address pins alone on their tie nets | 24 of 24 | 24 of 24 | flow/power1/check_own_ties.py |
+| Antenna rule with the SRAMs' own ratio (kit's deck without diode credit) | no marker | none in the block or the pair of run 21 (76 markers on 18 gate shapes in 1.0) | flow/antenna_probe.py |
+| Gate-level simulation, synthesized and final | every run | 24 of 24, run 21 | sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | sign-off |
-| Line and branch coverage | >= 90% | 99.8% / 99.75% | sign-off |
-| Mutant equivalence proofs | every survivor | 3 of 3 proved | tests/formal |
-| Scan chains, flushed | 9 | 9, every chain | tests/scan |
-| Liberty against the routed block | within 100 ps | 67.6 ps slow, 53.6 typ, 40.2 fast | flow/views/check_liberty.py |
-| Pair pass-through by abutment | every bit | 137 of 137, no added routing | flow/pair checks |
-| Pair TopMetal2 spacing (TM2.bR) | >= 5 um beside wide lines | 13.16 um closest | flow/pair/check_tm2_spacing.py |
-| Pair flat timing, link | >= 0 | setup +6.988 / hold +1.115 ns slow, +8.610 / +0.380 ns fast | flow/pair/flat_timing.tcl |
-| Pair flat timing, every port path | >= 0 | setup +2.084 ns slow, hold +0.079 ns fast | flow/pair/flat_timing.tcl |
-| Pair flat timing, every endpoint | >= 0 | setup +0.114 ns slow, hold +0.052 ns fast | flow/pair/flat_timing.tcl |
-| Pair DRC, LVS, antenna, IR, levels, size | pass | pass (IR 0.024% VDD, 0.027% VSS of the 0.5% grid share) | sign-off |
-| Pair hold at its inputs, block models | >= 0 | -1.833 ns slow, -0.892 ns fast (open, `tool:`) | sign-off |
-| make ci on a clean clone | toward 20 min | 5 min 46 s alone, 7 min 4 s beside the block flow of run 16 | .ci/run |
+| Scan chains, flushed | 9 | 9, every chain, run 21 | tests/scan |
+| Liberty against the routed block | within 100 ps | 60.2 ps slow, 48.5 typ, 37.5 fast, run 21 | flow/views/check_liberty.py |
+| Pair pass-through by abutment | every bit | 137 of 137, no added routing; twins 137; TM2.bR closest 13.16 um, run 21 | flow/pair checks |
+| Pair flat timing, every endpoint | >= 0 | setup +0.228 ns slow; hold -0.010 ns fast at `u_west/u_state0.u_macro/B_DIN[27]`: **fail** in run 21, routed hold repair raised to 0.10 ns in a4d8a48 | flow/pair/flat_timing.tcl |
+| Pair sign-off | PASS or only `tool:` rows | FAIL in run 21: record (figures of 1.1, renewed since) and the three `tool:` rows | sign-off |
+| make ci on a clean clone | toward 20 min | 10 min 8 s on 7 cores beside run 21 (13 of 13 steps, 606 s), commit ae236ad | .ci/run |
 
 Closed: the specification, interface and plan review, with the reviews of the first full pass
-(cases L1 to L6) and of release 1.0 (cases V1 to V3); the reference model and generated cases;
-the frozen RTL at 9 candidates; the block and pair testbenches; the block flow to GDS with its
-scan chains, clock tree and views; the whole block sign-off of release 1.0 and its release run;
-ECO 1 with its whole sign-off run and its release run; the antenna rule at the SRAM inputs, with
-the probe failing on the GDS of 1.0 and clean on those of 1.1; the pair flow to GDS on the views
-of 1.1; the four-state, scan shift, floorplan, IR feed point, Liberty, view set, vote loop, mutant
-proof, abutment, twin-pin, TopMetal2 spacing and flat timing checks; `make views`, `make ci` side
-by side and `make signoff` from a clean checkout.
+(cases L1 to L6), of release 1.0 (cases V1 to V3) and of the clock plan of release 1.2 (cases P1
+to P4 and C1 to C8); the reference model and generated cases; the frozen RTL at 9 candidates;
+the block and pair testbenches; releases 1.0 and 1.1 with their sign-off and release runs; the
+clock power of 1.1 by class (run 18); the flow of release 1.2 to GDS with its own tie cells,
+clock structure, routed padding and repair route; the sign-off run of 1.2 (run 21, SIGNOFF PASS with its goals of 9.6 mW and 56.0 mW); the antenna probe with no marker in the block or the pair of 1.2; the Liberty views of 1.2; the scan shift, vote loop, floorplan, IR feed point and CI checks on 1.2.
 
-Open: the pair's sign-off. Its open items are the rows of `signoff/pending` whose reasons start
-with `tool:`, where the command cannot judge the pair through the block models:
+Open: release 1.2 itself. `make signoff` of commit ae236ad (run 21, 18 of 22 steps) failed the
+own clock slew check (the two clock pins of `u_outbuf` at 174.6 ps at typical), the pair's flat
+timing and its selftest (hold -0.010 ns at fast at an SRAM data input of the west copy), and the
+pair's record check. Commit a4d8a48 gives each SRAM's clock pins a tap buffer of its own and raises
+the routed hold repair to 0.10 ns, and commit 889c506 renews the pair's figures of record; run 22
+is `make signoff` of that commit. The `--release` run of `signoff/selenga_cfe_power1.toml` has not
+been made on a build that passes `make signoff`. `make signoff-1.1` would compare the pair of 1.1
+with the pair's figures of record of 1.2, which commit 889c506 wrote, so its pair record check
+would fail; it was not run in this job.
+
+The pair's sign-off stays open on the rows of `signoff/pending` whose reasons start with `tool:`,
+where the command cannot judge the pair through the block models (figures of run 12):
 
 | Pending row | Reason |
 |---|---|
@@ -112,10 +128,11 @@ edits that the sign-off command's closing notes give, as an own check outside th
 
 ## Hand-off set
 
-`make views` builds the hand-off set of release 1.1 from the ECO's database into
+`make views` builds the hand-off set of release 1.2 from `build/selenga_cfe_power1/` into
 `build/selenga_cfe_views/`, checks that every file is present and complete, and holds every
-boundary arc of the three Liberty models within 100 ps of the routed block. `make views-1.0`
-builds and checks the set of release 1.0 from the block flow's database into
+boundary arc of the three Liberty models within 100 ps of the routed block. `make views-1.1`
+builds and checks the set of release 1.1 from the ECO's database into
+`build/selenga_cfe_views_1.1/`, and `make views-1.0` the set of release 1.0 into
 `build/selenga_cfe_views_1.0/`. The chip team's notes are in `doc/integration.rst`.
 
 | File | Contents |
@@ -138,7 +155,7 @@ builds and checks the set of release 1.0 from the block flow's database into
 | `rtl/` | SystemVerilog, one module per file; `selenga_cfe` (parameter `CANDIDATES` = 9) and `selenga_cfe_pair` |
 | `tb/` | Self-checking testbenches of the block and the pair |
 | `constraints/` | SDC of both levels for the modes func and shift |
-| `flow/` | OpenROAD Tcl stages under make, Python on OpenDB for floorplan, macros, pins, scan and checks, the antenna probe; `flow/pair/` for the pair |
+| `flow/` | OpenROAD Tcl stages under make, Python on OpenDB for floorplan, macros, pins, scan and checks, the antenna probe, the power breakdown by class; `flow/power1/` for the stages of release 1.2; `flow/pair/` for the pair |
 | `eco/` | ECO 1 on the routed database of release 1.0: jumpers in Python on OpenDB, final checks in Tcl on OpenROAD |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels; the `*.limits.toml` files are the specification's locked limits |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
@@ -154,14 +171,17 @@ sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 kit 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the step-rule selftest of `make signoff`, model tests, case regeneration check, four-state check, `signoff --only lock,design,bench,coverage,mutants` on the block and `--only design,bench,coverage` on the pair, the flow through placement with its checks, `signoff --early` on both levels, the floorplan and scan check, the IR feed point check, run side by side within the machine's cores with a log of each step in `build/ci/` |
-| `make place` | Synthesis to detailed placement of `selenga_cfe` (databases in `build/selenga_cfe/`) |
+| `make ci` | The test command: the step-rule selftest of `make signoff`, model tests, case regeneration check, four-state check, `signoff --only lock,design,bench,coverage,mutants` on the block and `--only design,bench,coverage` on the pair, the flow of release 1.2 through detailed placement with its checks, `signoff --early` on the placed database of 1.2 and on the pair, the floorplan and scan check, the IR feed point check, run side by side within the machine's cores with a log of each step in `build/ci/` |
+| `make power1` | Release 1.2 from the placed tie cells of the block flow (`build/selenga_cfe/`) into `build/selenga_cfe_power1/`: own tie cells, gate copies and leaf buffers, placement repair, clock tree, recovery and setup repair, global route, detailed route, routed padding and repair route, final database, GDS and picture |
+| `make place` | Synthesis to detailed placement of the block flow of release 1.0 (databases in `build/selenga_cfe/`) |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make views` | The hand-off views of release 1.1, from the ECO's database, in `build/selenga_cfe_views/` (GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of the models and of the modes func and shift, the pin-order file), the check that every file of the set is present and complete with its selftest, and the Liberty check at the three corners |
-| `make eco1` | ECO 1 on the final database of `build/selenga_cfe/` into `build/selenga_cfe_eco1/` (database, DEF, netlist, SDC, GDS, picture), with the antenna check at 0 with the kit's figures and with the SRAM ratio |
-| `make views-1.0` | The hand-off views of release 1.0 from `build/selenga_cfe/` into `build/selenga_cfe_views_1.0/`, with the same checks |
-| `make antenna-probe-release`, `antenna-probe-eco1`, `antenna-probe-pair-eco1` | The antenna probe (kit's deck without its diode credit, written into `build/antenna_probe/`): it must fail on the GDS of 1.0 with its 18 gate shapes, and pass on the ECO's and the pair's GDS |
+| `make views` | The hand-off views of release 1.2 in `build/selenga_cfe_views/` (GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of the models and of the modes func and shift, the pin-order file), the check that every file of the set is present and complete with its selftest, and the Liberty check at the three corners |
+| `make views-1.1`, `make views-1.0` | The same for release 1.1 (from the ECO's database) and release 1.0 (from the block flow's) |
+| `make eco1` | ECO 1 on the final database of `build/selenga_cfe/` into `build/selenga_cfe_eco1/`, with the antenna check at 0 with the kit's figures and with the SRAM ratio |
+| `make antenna-probe-power1`, `antenna-probe-pair-power1`, `antenna-probe-release` | The antenna probe (kit's deck without its diode credit, written into `build/antenna_probe/`) on the block and the pair of 1.2, and its selftest, which must fail on the GDS of 1.0 with its 18 gate shapes; `antenna-probe-eco1` and `antenna-probe-pair-eco1` serve release 1.1 |
+| `make -C flow/power1 clock-slew clock-slew-selftest`, `vote-loop` | Clock slew at every pin of the clock network at each corner and mode (fails over 150 ps at register and SRAM clock pins at typical), and the vote loop after recovery and on the final layout |
 | `make formal` | The equivalence proofs of the mutants that no legal stream can expose; `make formal-selftest` drops each input rule and expects a counterexample |
-| `make signoff` | Both levels from RTL to GDS, ECO 1, the views of 1.1, the whole sign-off run of the block, the ECO and the pair, the antenna probes and every own check, side by side, with a summary of the steps in `build/signoff_steps/summary.txt`. It exits 0 when every step passes, except that the pair's sign-off may end OPEN while every pending row of the pair is a `tool:` row; `make signoff-steps-selftest` shows that rule refusing bad pending lists |
+| `make signoff` | Release 1.1 as far as the [frozen] table of 1.2 needs it (block flow and ECO 1), release 1.2, its views and the pair on them, the whole sign-off runs of 1.2 and of the pair, the antenna probes and every own check of 1.2, side by side, with a summary of the steps in `build/signoff_steps/summary.txt`. It exits 0 when every step passes, except that the pair's sign-off may end OPEN while every pending row of the pair is a `tool:` row; `make signoff-steps-selftest` shows that rule refusing bad pending lists |
+| `make signoff-1.1` | The whole sign-off of release 1.1 as in run 16, into `build/signoff_steps_1.1/` and the 1.1 folders of the views and the pair |
 
 `build/` is a work folder and is never committed.
