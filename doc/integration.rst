@@ -423,7 +423,8 @@ sign-off and rests on the same view.
 The block ``selenga_cfe`` is signed off in releases 1.0 and 1.1 (runs 12 and 14 for 1.0, runs 16
 and 17 for 1.1). Release 1.2 is in closure: its sign-off run passed in run 21, while its
 ``make signoff`` failed the own clock slew check at the SRAM clock pins and the pair's flat hold
-at fast, both answered in the candidate. The pair ``selenga_cfe_pair`` is not signed off, and the
+at fast, both answered in the candidate (run 22). The candidate's release run failed the slew
+limit at one SRAM data input (0.5991 ns against 0.5952 ns at slow), which the next run repairs. The pair ``selenga_cfe_pair`` is not signed off, and the
 items below stay open.
 
 =================================  =============================================================

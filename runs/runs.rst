@@ -52,5 +52,6 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 19   9           1.2 flow   +0.180      0           +0.05       0         see record  0.757      r19_power1_first_runs
 20   9           1.2 flow   +0.402      0           +0.043      0         0           0.755      r20_power1_closure
 21   9           sign-off   +0.487      0           +0.003      0         0           0.759      r21_make_signoff_1_2a
+22   9           flow       +0.260      0           +0.030      0         0           n/a        r22_make_signoff_1_2b
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 

@@ -21,16 +21,24 @@ extracted clock arrivals, power recovery with the scan controls held low followe
 then hold repair, and a tie cell of its own for each BIST address pin that reaches its gate only
 on Metal3 (Selenga-CFE Specification, section 12.2). `make power1` builds it into
 `build/selenga_cfe_power1/` from the placed tie cells of the block flow. Run 21 was
-`make signoff` from a clean checkout of commit ae236ad, the first complete flow of 1.2; run 22,
-the same for the candidate, was still running when this README was written. The figures below
-come from run 21.
+`make signoff` from a clean checkout of commit ae236ad, the first complete flow of 1.2. Run 22
+was `make signoff` of the candidate with its `--release` run; it ended with the session before its
+antenna probes, its pair sign-off and parts of the release run, and its release run failed one
+check (below). The figures below come from run 21 unless a row names run 22.
 
 Release 1.1 is commit bf92de5 (release 1.0, commit 84a4acf, with ECO 1), signed off in runs 16 and
 17. `make signoff-1.1` repeats its whole sign-off as in run 16; it was not run again in this job.
 
-The block of release 1.2 is **not yet signed off as a release**. The sign-off run of its first complete flow ends in SIGNOFF PASS (run 21), but `make signoff` of that commit failed three steps, answered in the flow by commit a4d8a48, whose `make signoff` (run 22) was still running when this README was written. The pair `selenga_cfe_pair`, rebuilt on the views of 1.2,
-is routed to GDS, and its whole run ends in SIGNOFF FAIL in run 21, on its record check (the figures of record were those of 1.1; renewed in commit 889c506) besides its `tool:` rows, so it is **not signed off**. The
-outline is the one fixed at the first freeze (Selenga-CFE Specification, section 11.1).
+The block of release 1.2 is **not signed off**. Its first complete flow (run 21) ends its whole
+sign-off run in SIGNOFF PASS, with its goals met, but `make signoff` of that commit failed the own
+clock slew check at the clock pins of `u_outbuf`, the pair's flat hold at fast and the pair's
+record check. The candidate answers all three (run 22: every own check that ended passed), but
+its release run failed the slew limit at one SRAM data input (`u_state3.u_macro/B_DIN[1]`,
+0.5991 ns against 0.5952 ns at slow), behind a delay cell that the global-route hold repair
+placed after that stage's design repair. The pair `selenga_cfe_pair`, rebuilt on the views of
+1.2, is routed to GDS and is **not signed off**. Release 1.1 (commit bf92de5) stays the signed-off
+release. The outline is the one fixed at the first freeze (Selenga-CFE Specification, section
+11.1).
 
 Release 1.2 spends 7.63 mW in its clock network and 53.46 mW in all on the workload of 1.1,
 against 12.83 mW and 58.84 mW in release 1.1 (run 16) and the targets of 9.6 mW and 56.0 mW. The
@@ -63,9 +71,9 @@ in `runs/`, and the pair's layout picture is `runs/selenga_cfe_pair.png`.
 | clk_cf insertion delay, slow (typical, fast) | <= 2.6 ns (limit 2.7) | 2.075 ns (1.370, 0.954), run 21 | flow/clock_report.tcl |
 | clk_cf skew, all sinks with SRAM clocks, slow (typical, fast) | <= 0.6 ns | 0.501 ns (0.379, 0.297), run 21 | flow/clock_report.tcl |
 | Clock-pin slew at register clock pins, typical | <= 150 ps | 142.5 ps, run 21 | sign-off |
-| Clock slew at register and SRAM clock pins, typical (slow reported) | <= 150 ps | 174.6 ps at the clock pins of `u_outbuf` (236.7 ps slow): **fail** in run 21, fixed by SRAM clock taps in a4d8a48 | flow/power1/clock_slew.tcl |
+| Clock slew at register and SRAM clock pins, typical (slow reported) | <= 150 ps | run 22: 149.3 ps (231.8 ps slow); run 21: 174.6 ps at the clock pins of `u_outbuf`, **fail** | flow/power1/clock_slew.tcl |
 | SRAM input hold, 332 pins, slow / fast | >= 0 | +0.130 / -0.010 ns (flow extraction, run 21; sign-off +0.003 ns) | flow/clock_report.tcl |
-| Slew, capacitance, fanout, port buffers | no violation | none, run 21 | sign-off |
+| Slew, capacitance, fanout, port buffers | no violation | none in run 21; run 22: 1 pin, `u_state3.u_macro/B_DIN[1]` 0.5991 ns against 0.5952 ns at slow, **fail** | sign-off |
 | Gate copies, tree buffers, leaf buffers, padding, delay cells | as the plan | 1,187, 189, 39, 145, 1,039 (1.1: 1,799, 364, 80, 1,148, 894) | power by class |
 | Results per cycle, workload | >= 1.0 | 1.0 | sign-off |
 | Static IR drop, block, fed at the chip grid crossings | <= 2.5% | 0.094% VDD, 0.077% VSS, run 21 | sign-off |
@@ -80,7 +88,7 @@ in `runs/`, and the pair's layout picture is `runs/selenga_cfe_pair.png`.
 | Scan chains, flushed | 9 | 9, every chain, run 21 | tests/scan |
 | Liberty against the routed block | within 100 ps | 60.2 ps slow, 48.5 typ, 37.5 fast, run 21 | flow/views/check_liberty.py |
 | Pair pass-through by abutment | every bit | 137 of 137, no added routing; twins 137; TM2.bR closest 13.16 um, run 21 | flow/pair checks |
-| Pair flat timing, every endpoint | >= 0 | setup +0.228 ns slow; hold -0.010 ns fast at `u_west/u_state0.u_macro/B_DIN[27]`: **fail** in run 21, routed hold repair raised to 0.10 ns in a4d8a48 | flow/pair/flat_timing.tcl |
+| Pair flat timing, every endpoint | >= 0 | run 22: setup +0.257 ns slow, hold +0.025 ns fast (run 21: hold -0.010 ns, **fail**) | flow/pair/flat_timing.tcl |
 | Pair sign-off | PASS or only `tool:` rows | FAIL in run 21: record (figures of 1.1, renewed since) and the three `tool:` rows | sign-off |
 | make ci on a clean clone | toward 20 min | 10 min 8 s on 7 cores beside run 21 (13 of 13 steps, 606 s), commit ae236ad | .ci/run |
 
@@ -91,15 +99,14 @@ the block and pair testbenches; releases 1.0 and 1.1 with their sign-off and rel
 clock power of 1.1 by class (run 18); the flow of release 1.2 to GDS with its own tie cells,
 clock structure, routed padding and repair route; the sign-off run of 1.2 (run 21, SIGNOFF PASS with its goals of 9.6 mW and 56.0 mW); the antenna probe with no marker in the block or the pair of 1.2; the Liberty views of 1.2; the scan shift, vote loop, floorplan, IR feed point and CI checks on 1.2.
 
-Open: release 1.2 itself. `make signoff` of commit ae236ad (run 21, 18 of 22 steps) failed the
-own clock slew check (the two clock pins of `u_outbuf` at 174.6 ps at typical), the pair's flat
-timing and its selftest (hold -0.010 ns at fast at an SRAM data input of the west copy), and the
-pair's record check. Commit a4d8a48 gives each SRAM's clock pins a tap buffer of its own and raises
-the routed hold repair to 0.10 ns, and commit 889c506 renews the pair's figures of record; run 22
-is `make signoff` of that commit. The `--release` run of `signoff/selenga_cfe_power1.toml` has not
-been made on a build that passes `make signoff`. `make signoff-1.1` would compare the pair of 1.1
-with the pair's figures of record of 1.2, which commit 889c506 wrote, so its pair record check
-would fail; it was not run in this job.
+Open: release 1.2 itself. The next run must move the global-route stage's design repair after its
+hold repair (or repeat it there), and then repeat `make signoff` and the `--release` run of
+`signoff/selenga_cfe_power1.toml` on the result; run 22 did not complete its antenna probes or
+the pair's sign-off. `make signoff-1.1` would compare the pair of 1.1 with the pair's figures of
+record of 1.2, which commit 889c506 wrote, so its pair record check would fail; it was not run
+in this job. The flow's own extraction reads the SRAM input hold at fast about 10 ps below the
+sign-off's (run 21: -0.010 ns against +0.003 ns), so the pair's flat timing, which uses it, is the
+stricter of the two.
 
 The pair's sign-off stays open on the rows of `signoff/pending` whose reasons start with `tool:`,
 where the command cannot judge the pair through the block models (figures of run 12):
