@@ -13,9 +13,9 @@ sign-off step, the clone was moved forward to commit 889c506, whose only change 
 figures of record in ``runs/signoff.csv``. When the flow of 1.2 had ended (06:53), the run
 ``signoff run signoff/selenga_cfe_power1.toml --release -j 6`` was started in the same clone,
 placed beside the locked limits, and the sign-off step of ``make signoff`` was stopped to give it
-the cores; the pair's sign-off step was then not run. The session ended at 07:20 with the antenna
-probes of the block and the pair and parts of the release run still running, so they have no
-result.
+the cores; the pair's sign-off step was then not run. The session ended at 07:18 with the antenna
+probe of the pair and the rtl, goals and record checks of the release run still running, so they
+have no result.
 
 Flow
 ====
@@ -60,6 +60,7 @@ Steps that ended
     pair             pass           54
     pair_self        pass          286
     flat_timing      pass          288   every endpoint: setup +0.257 ns slow, hold +0.025 ns fast
+    power1_antenna   pass         1018   no marker in the block
     power1_signoff   stopped        64   for the release run
     pair_signoff     not run
 
@@ -72,7 +73,7 @@ Release run
 The release run passed every check that ended before the session ended except one: lock,
 design, size, structure, bench, placement, antenna, crossings, equiv, grid, coverage,
 parasitics, corners, slack, clocks, constrained, exceptions, sdc, frozen, power, gatesim,
-routing, drc and lvs passed. It failed electrical:
+routing, drc, lvs, mutants and ir passed. It failed electrical:
 
 ::
 

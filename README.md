@@ -22,9 +22,9 @@ then hold repair, and a tie cell of its own for each BIST address pin that reach
 on Metal3 (Selenga-CFE Specification, section 12.2). `make power1` builds it into
 `build/selenga_cfe_power1/` from the placed tie cells of the block flow. Run 21 was
 `make signoff` from a clean checkout of commit ae236ad, the first complete flow of 1.2. Run 22
-was `make signoff` of the candidate with its `--release` run; it ended with the session before its
-antenna probes, its pair sign-off and parts of the release run, and its release run failed one
-check (below). The figures below come from run 21 unless a row names run 22.
+was `make signoff` of the candidate with its `--release` run; it ended with the session before the pair's
+antenna probe, the pair's sign-off and the rtl, goals and record checks of the release run, and
+its release run failed one check (below). The figures below come from run 21 unless a row names run 22.
 
 Release 1.1 is commit bf92de5 (release 1.0, commit 84a4acf, with ECO 1), signed off in runs 16 and
 17. `make signoff-1.1` repeats its whole sign-off as in run 16; it was not run again in this job.
@@ -101,8 +101,8 @@ clock structure, routed padding and repair route; the sign-off run of 1.2 (run 2
 
 Open: release 1.2 itself. The next run must move the global-route stage's design repair after its
 hold repair (or repeat it there), and then repeat `make signoff` and the `--release` run of
-`signoff/selenga_cfe_power1.toml` on the result; run 22 did not complete its antenna probes or
-the pair's sign-off. `make signoff-1.1` would compare the pair of 1.1 with the pair's figures of
+`signoff/selenga_cfe_power1.toml` on the result; run 22 did not complete the pair's antenna probe
+or the pair's sign-off. `make signoff-1.1` would compare the pair of 1.1 with the pair's figures of
 record of 1.2, which commit 889c506 wrote, so its pair record check would fail; it was not run
 in this job. The flow's own extraction reads the SRAM input hold at fast about 10 ps below the
 sign-off's (run 21: -0.010 ns against +0.003 ns), so the pair's flat timing, which uses it, is the
