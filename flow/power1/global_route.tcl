@@ -59,6 +59,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+# Hold repair drives the old loads from delay cells of unit drive, checked for
+# no slew: a delay cell placed beside its driver drove an SRAM data input
+# 0.48 mm away at 0.599 ns, over the sign-off limit (run 22). Design repair
+# therefore runs once more on the nets that hold repair made.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/7_3_congestion_repair.rpt
 
