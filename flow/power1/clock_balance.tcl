@@ -57,10 +57,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-# Delay cells that hold repair adds are checked for slew and load here, as
-# in the global route stage
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-  -max_wire_length $::env(MAX_WIRE_LENGTH)
 unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 
