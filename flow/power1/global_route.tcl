@@ -32,6 +32,48 @@ puts "Input diodes: $diodes"
 detailed_placement
 global_connect
 
+# Moves each delay cell whose only load is an SRAM input next to that input,
+# just outside the SRAM's halo, and returns their number
+proc place_sram_delay_cells {block} {
+  set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set row  [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        if {![string match $::env(DELAY_CELLS) [[$cell getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "no position for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        # Outward from the SRAM edge that holds the pin
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                       [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set edge [lsearch $gaps [lindex [lsort -integer $gaps] 0]]
+        set width  [[$cell getMaster] getWidth]
+        set height [[$cell getMaster] getHeight]
+        switch $edge {
+          0 { set x [expr {[$box xMin] - $halo - $width - $row}] }
+          1 { set x [expr {[$box xMax] + $halo + $row}] }
+          2 { set x [expr {$x - $width / 2}]; set y [expr {[$box yMin] - $halo - $height - $row}] }
+          3 { set x [expr {$x - $width / 2}]; set y [expr {[$box yMax] + $halo + $row}] }
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 # Routing resources
 # Metal2 and Metal3 are held back most, so that the detailed router finds
 # room for pin access and completes in reasonable time
@@ -60,9 +102,14 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 # Hold repair drives the old loads from delay cells of unit drive, checked for
-# no slew: a delay cell placed beside its driver drove an SRAM data input
-# 0.48 mm away at 0.599 ns, over the sign-off limit (run 22). Design repair
-# therefore runs once more on the nets that hold repair made.
+# no slew, and places them near the driver: such a cell drove an SRAM data
+# input 0.48 mm away at 0.599 ns, over the sign-off limit (run 22), and a
+# design repair after it still left one at 0.61 ns on the routed block
+# (run 23). A delay cell whose only load is an SRAM input is therefore moved
+# to the first row outside the SRAM's halo, level with the pin, so that its
+# output wire is about the halo long; its input wire, now the long one, is
+# driven by an ordinary cell, and design repair then runs once more.
+puts "Delay cells moved to their SRAM inputs: [place_sram_delay_cells $block]"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
