@@ -53,5 +53,6 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 20   9           1.2 flow   +0.402      0           +0.043      0         0           0.755      r20_power1_closure
 21   9           sign-off   +0.487      0           +0.003      0         0           0.759      r21_make_signoff_1_2a
 22   9           flow       +0.260      0           +0.030      0         0           n/a        r22_make_signoff_1_2b
+23   9           flow       +0.320      0           +0.090      0         0           0.762      r23_power1_sram_slew
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 
