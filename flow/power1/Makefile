@@ -23,6 +23,7 @@ OWN_TIES := $(R)/6_3_1_own_ties.odb
 LEAVES   := $(R)/6_4_clock_leaves.odb
 RESIZE   := $(R)/6_5_resize.odb
 DPL      := $(R)/6_6_detail_place.odb
+FIT      := $(R)/6_7_gate_fit.odb
 TREE     := $(R)/7_1_clock_tree.odb
 CTS      := $(R)/7_2_cts.odb
 GRT      := $(R)/7_3_global_route.odb
@@ -68,8 +69,13 @@ $(DPL): $(RESIZE) $(FLOW_DIR)/detail_place.tcl
 	$(call RUN,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 	cat $(R)/run_place.txt
 
+# Clock drivers held to their load bound after legalization
+$(FIT): $(DPL) $(POWER1_DIR)/gate_fit.py $(POWER1_DIR)/clock_plan.py
+	$(call RUN,$(PYROAD) $(POWER1_DIR)/gate_fit.py)
+	grep -E "^(Clock|Round)" $(R)/logs/6_7_gate_fit.log
+
 # Clock tree
-$(TREE): $(DPL) $(POWER1_DIR)/clock_tree.py $(POWER1_DIR)/clock_plan.py
+$(TREE): $(FIT) $(POWER1_DIR)/clock_tree.py $(POWER1_DIR)/clock_plan.py
 	$(call RUN,$(PYROAD) $(POWER1_DIR)/clock_tree.py)
 	grep -E "^(clk_cf|hclk|level)" $(R)/logs/7_1_clock_tree.log
 

@@ -57,8 +57,15 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-unset_dont_touch $held_nets
+# Slew and capacitance on the extracted parasitics, with a small margin: a
+# wire-length buffer of unit drive read 306 fF against its 300 fF at slow in
+# sign-off (run 24), where the global-route estimate had passed it. Only the
+# held nets stay held here; a held driver that stays a load stops the buffer
+# insertion before loads (RSZ-3006, run 23).
 unset_dont_touch $held_cells
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+unset_dont_touch $held_nets
 
 # Only new and resized cells are legalized
 set changed {}

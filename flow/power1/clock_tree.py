@@ -19,7 +19,7 @@ config = settings()
 results = config["RESULTS_DIR"]
 tech = Tech()
 design = Design(tech)
-design.readDb(os.path.join(results, "6_6_detail_place.odb"))
+design.readDb(os.path.join(results, "6_7_gate_fit.odb"))
 db = design.getDb()
 block = design.getBlock()
 core = block.getCoreArea()
