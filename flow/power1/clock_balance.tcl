@@ -18,6 +18,71 @@ foreach corner $::corners {
 }
 set before [clock_figures]
 
+# The next drive strength of a cell's family (sg13g2_buf_1 -> sg13g2_buf_2),
+# leaving out cells that the flow does not use; empty where there is none
+proc next_drive {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+    return ""
+  }
+  set best ""
+  set names {}
+  foreach cell [get_lib_cells */${stem}*] {
+    lappend names [get_name $cell]
+  }
+  foreach name [lsort -unique $names] {
+    if {![regexp {^(.*_)(\d+)$} $name -> other size] || $other ne $stem || $size <= $drive} continue
+    set unused 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set unused 1
+      }
+    }
+    if {!$unused && ($best eq "" || $size < $best_size)} {
+      set best $name
+      set best_size $size
+    }
+  }
+  return $best
+}
+
+# Swaps each driver of a pin within a share of its slew or capacitance limit,
+# at any corner, for the next drive strength; clock nets, SRAMs and held
+# cells are left, and those that have no stronger cell are listed
+proc upsize_near_limits {margin} {
+  set block [ord::get_db_block]
+  set text [report_text report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4]
+  set drivers [dict create]
+  set parsed 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\((MET|VIOLATED)\)} $line -> name limit value]} continue
+    incr parsed
+    if {$limit <= 0 || $value < (1 - $margin) * $limit} continue
+    set net [get_nets -of_objects [get_pins $name]]
+    if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
+    foreach pin [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] "$name $value/$limit"
+    }
+  }
+  if {!$parsed} {
+    error "no slew or capacitance check read"
+  }
+  set swapped 0
+  dict for {name why} $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    set stronger [next_drive $master]
+    if {$stronger eq ""} {
+      puts "No stronger cell for $name ($master) at $why"
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
+    puts "Upsized $name $master -> $stronger at $why"
+    incr swapped
+  }
+  return $swapped
+}
+
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -52,19 +117,22 @@ set_dont_touch $held_nets
 set_dont_touch $held_cells
 puts "Held for the repairs: [llength $held_nets] nets, [llength $held_cells] drivers"
 
+# Slew and capacitance on the extracted parasitics, with a small margin: a
+# wire-length buffer of unit drive read 306 fF against its 300 fF at slow in
+# sign-off (run 24), where the global-route estimate had passed it. Design
+# repair cannot serve here: it reads the nets that it would change from wire
+# load models in this session and repaired nothing in run 24 (EST-0027).
+# Each driver within the margin of a limit takes the next drive strength of
+# its family instead, which needs no new net.
+puts "Drivers upsized within $::env(ECO_LIMIT_MARGIN_PCT)% of a slew or capacitance limit: \
+[upsize_near_limits [expr {$::env(ECO_LIMIT_MARGIN_PCT) / 100.0}]]"
+
 # Setup, then hold, on the extracted parasitics
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-# Slew and capacitance on the extracted parasitics, with a small margin: a
-# wire-length buffer of unit drive read 306 fF against its 300 fF at slow in
-# sign-off (run 24), where the global-route estimate had passed it. Only the
-# held nets stay held here; a held driver that stays a load stops the buffer
-# insertion before loads (RSZ-3006, run 23).
 unset_dont_touch $held_cells
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
-  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
 unset_dont_touch $held_nets
 
 # Only new and resized cells are legalized

@@ -69,14 +69,10 @@ export ECO_HOLD_MARGIN          = 0.10
 # extracted block to 0.35 ns
 export ECO_SETUP_MARGIN         = 0.35
 
-# Slew and capacitance are repaired once more on the extracted parasitics of
-# the routed block, within 10% of each limit (run 24: a unit-drive buffer at
-# 306 fF against 300 fF in sign-off)
-export ECO_SLEW_MARGIN          = 10
-export ECO_CAP_MARGIN           = 10
-# Wire length is left to the global-route stage: at 600 um the routed repair
-# buffered 214 nets after hold repair had run (run 24)
-export ECO_MAX_WIRE_LENGTH      = 3000
+# Slew and capacitance are checked once more on the extracted parasitics of
+# the routed block: a driver within 10% of a limit takes the next drive
+# strength (run 24: a unit-drive buffer at 306 fF against 300 fF in sign-off)
+export ECO_LIMIT_MARGIN_PCT     = 10
 
 # A clock driver pushed from its group's centre by legalization is split once
 # its estimated load exceeds its bound by more than this share: in run 24 a
