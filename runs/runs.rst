@@ -54,5 +54,6 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 21   9           sign-off   +0.487      0           +0.003      0         0           0.759      r21_make_signoff_1_2a
 22   9           flow       +0.260      0           +0.030      0         0           n/a        r22_make_signoff_1_2b
 23   9           flow       +0.320      0           +0.090      0         0           0.762      r23_power1_sram_slew
+24   9           sign-off   +0.572      0           +0.111      0         0           0.761      r24_make_signoff_1_2c
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 
