@@ -693,13 +693,20 @@ its settings are in ``flow/power1/config.mk``.
 
 Clock gates
     A gate copy drives its registers directly, at most eight (the Liberty fanout limit) and at
-    most 30 fF of estimated load: the registers' clock pins plus the minimum spanning wire over
-    the group and the copy, within 60 um. ``sg13g2_slgcp_1`` reaches about 130 ps of output slew
-    at 30 fF at the typical corner, inside the 150 ps limit. Groups grow from a corner of each
-    gate's placed registers by nearest neighbors while they stay within these bounds, which packs
-    the scattered registers of an enable into 1,092 copies (5.1 registers each), where halving
-    their box gave 1,712. No gate drives leaf buffers, since the extra stage costs 0.2 to 0.3 ns at
-    slow under every gate.
+    most 27 fF of estimated load: the registers' clock pins plus the minimum spanning wire over
+    the group and the copy, within 60 um. Groups grow from a corner of each gate's placed
+    registers by nearest neighbors while they stay within these bounds, which packs the
+    scattered registers of an enable into 1,187 copies, where halving their box gave 1,712. No
+    gate drives leaf buffers, since the extra stage costs 0.2 to 0.3 ns at slow under every gate.
+
+Load after legalization
+    The bound holds with the copy at its group's centre. Legalization pushes copies out of
+    crowded places: one beside the east port registers moved 49 um, its load from its legalized
+    place was 31.6 fF, and its registers read 155.7 ps at typical, over the 150 ps limit
+    (run 24). So 150 ps lies near 30.4 fF. After detailed placement, every gate copy and leaf
+    buffer whose load from its legalized place exceeds its bound by more than 5% (28.4 fF) has
+    its registers halved along the longer side of their box, the second half on a copy of its
+    own, and is legalized again (``flow/power1/gate_fit.py``): 99 copies in two rounds.
 
 Leaf buffers
     Free registers hang on ``sg13g2_buf_4`` leaf buffers of at most eight registers and 60 fF
@@ -740,12 +747,19 @@ Repair order
     (``repair_timing -recover_power``) with ``scan_en`` and ``scan_mode`` held low, then setup
     repair with a margin of 0.4 ns (scan controls held low). Recovery leaves the reset tree, the
     drivers of the SRAM inputs and the delay cells alone. On the global routes: design repair,
-    setup repair and hold repair to 0.1 ns with the slow and fast corners loaded. After detailed
-    routing, on the extracted parasitics: padding, setup repair with a margin of 0.35 ns and hold
-    repair to 0.05 ns, then a repair route of the changed nets, with the trunk routed again whole. The margin after routing covers the pair's flat timing,
-    which read the vote loop inside a block 0.27 ns worse than the block's own sign-off in
-    run 16. Hold is met by skew
-    first and delay cells second.
+    setup repair and hold repair to 0.1 ns with the slow and fast corners loaded; then each delay
+    cell whose only load is an SRAM input moves to the first row outside that SRAM's halo, level
+    with the pin, and design repair runs again. Hold repair places its unit-drive delay cells
+    near the old driver, and two of them drove SRAM data inputs 0.2 to 0.5 mm away over the slew
+    limit (runs 22 and 23). After detailed routing, on the extracted parasitics: padding, then
+    each driver within 10% of a slew or capacitance limit takes the next drive strength of its
+    family (a unit-drive buffer read 306 fF against 300 fF in run 24, where the global-route
+    estimate had passed it), setup repair with a margin of 0.35 ns and hold repair to 0.10 ns,
+    then a repair route of the changed nets, with the trunk routed again whole. The margin after
+    routing covers the pair's flat timing, which read the vote loop inside a block 0.27 ns worse
+    than the block's own sign-off in run 16; a hold margin of 0.05 ns left an SRAM data input at
+    -0.010 ns at fast after the repair route in run 21. Hold is met by skew first and delay
+    cells second.
 
 Antennas
     The flow's antenna check and repair read each SRAM input's own ratio (section 11.5), by
