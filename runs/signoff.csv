@@ -51,16 +51,16 @@ selenga_cfe_power1,bench_cycles,6939
 selenga_cfe_power1,bench_results_first_ns,21040
 selenga_cfe_power1,bench_results_last_ns,64550
 selenga_cfe_power1,bench_results_per_cycle,1
-selenga_cfe_power1,cell_area_um2,754516
+selenga_cfe_power1,cell_area_um2,757996
 selenga_cfe_power1,core_area_um2,3.7916e+06
 selenga_cfe_power1,die_area_um2,3.87545e+06
 selenga_cfe_power1,excepted_endpoints,5612
 selenga_cfe_power1,exceptions,24
-selenga_cfe_power1,hold_slack_ns,0.043032
+selenga_cfe_power1,hold_slack_ns,0.1103
 selenga_cfe_power1,max_delays_ns,10
 selenga_cfe_power1,period_ns,10
-selenga_cfe_power1,power_mw,53.9474
-selenga_cfe_power1,setup_slack_ns,0.401617
+selenga_cfe_power1,power_mw,53.4871
+selenga_cfe_power1,setup_slack_ns,0.567632
 selenga_cfe_power1,synth_cells,41794
-selenga_cfe_power1,timed_endpoints,31780
-selenga_cfe_power1,wire_length_um,2.92021e+06
+selenga_cfe_power1,timed_endpoints,31978
+selenga_cfe_power1,wire_length_um,2.96949e+06
