@@ -39,11 +39,11 @@ selenga_cfe_pair,core_area_um2,8.04853e+06
 selenga_cfe_pair,die_area_um2,8.08384e+06
 selenga_cfe_pair,excepted_endpoints,16
 selenga_cfe_pair,exceptions,8
-selenga_cfe_pair,hold_slack_ns,-1.28088
+selenga_cfe_pair,hold_slack_ns,-1.28387
 selenga_cfe_pair,max_delays_ns,10
 selenga_cfe_pair,period_ns,10
-selenga_cfe_pair,power_mw,107.146
-selenga_cfe_pair,setup_slack_ns,1.53857
+selenga_cfe_pair,power_mw,107.206
+selenga_cfe_pair,setup_slack_ns,1.22082
 selenga_cfe_pair,synth_cells,350
 selenga_cfe_pair,timed_endpoints,1450
 selenga_cfe_pair,wire_length_um,46229.6
