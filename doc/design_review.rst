@@ -179,10 +179,10 @@ P2     Serious   Power recovery keeps no setup margin,   Recovery with ``scan_en
                  scan enable path sets its worst slack,  setup repair with the 0.4 ns      slow; the vote loop
                  so the vote loop can end below zero     margin, then hold repair.         after placement and
                  once extracted.                                                           after routing
-P3     Serious   Padding in a 0.3 ns window on           Padding on global-route arrivals  skew at slow on the
-                 placement estimates read 0.45 to 0.67   with layer values correlated to   routed block, and the
-                 ns of skew after routing.               extraction, then on the routed    padding counts of
-                                                         and extracted arrivals; tree      each stage in the run
+P3     Serious   Padding in a 0.3 ns window on           Padding only on the routed and    skew at slow on the
+                 placement estimates read 0.45 to 0.67   extracted arrivals, since the     routed block, and the
+                 ns of skew after routing.               global-route arrivals strayed by  padding counts of
+                                                         up to 0.5 ns (run 20); tree       each stage in the run
                                                          buffers kept out of macro halos.  record
 P4     Serious   Two BIST address pins gated on Metal3   A tie cell of its own for each    antenna probe on the
                  put their SRAM-internal Metal2 on a     Metal3-gated BIST pin, checked    GDS of the block and
@@ -230,3 +230,19 @@ C8     Minor     The functional ``ADDR[2]`` and          Left to the antenna pro
                  the channel; a straight Metal2 link     would be marked there.
                  would reach a ratio of about 205.
 =====  ========  ======================================  ================================  ======================
+
+The tests of P1 to P4 on release 1.2 (run 26, ``make signoff`` from a clean checkout):
+
+- P1: ``clk_cf`` insertion delay 1.937 ns at slow, 1.261 ns at typical and 0.854 ns at fast,
+  against the target of 2.6 ns; the Liberty views within 57.0, 45.1 and 36.3 ps.
+- P2: the pair's flat timing of every endpoint passed, at worst +0.222 ns setup at slow and
+  +0.100 ns hold at fast; the vote loop read +0.415 ns after recovery and +0.320 ns on the final
+  layout at slow.
+- P3: skew 0.466 ns at slow on the routed block before padding and 0.446 ns after it, with 2
+  padding buffers; the padding counts of runs 21 to 25 are in their records (145, 208, 149,
+  110 and 2).
+- P4: no antenna marker in the GDS of the block or of the pair; 24 of 24 Metal3-gated BIST pins
+  alone on their tie nets.
+- C1: a gate copy pushed 49 um from its group by legalization read 155.7 ps at typical (run 24);
+  drivers more than 5% over their bound after legalization are now split, and the worst clock
+  sink reads 140.7 ps at typical.

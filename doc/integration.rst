@@ -16,12 +16,12 @@ feeds it from its TopMetal2 grid and abuts up to four copies in one row, so that
 runs through the row with no routing between the copies. The function and the ports are those of
 the Selenga-CFE Specification and the Selenga-CFE Interface.
 
-Every figure below names the run that made it. The block is delivered as release 1.2, whose
-candidate is commit 889c506 and which recovers clock power on the synthesized netlist of release 1.1 with the same
+Every figure below names the run that made it. The block is delivered as release 1.2, commit
+4513916, which recovers clock power on the synthesized netlist of release 1.1 with the same
 ports, pins, pin order, outline, macro placement and logic, and rebuilds the clock structure and
-the repairs after it (Selenga-CFE Specification, section 12.2). Run 21, a ``make signoff`` from a
-clean checkout of commit ae236ad, the first complete flow of 1.2, made the figures of 1.2 given
-here; the candidate changes the SRAM clock taps and the routed hold repair after it. Where a section gives figures of release
+the repairs after it (Selenga-CFE Specification, section 12.2). Run 26, a ``make signoff`` from a
+clean checkout of release 1.2, and run 25, which built the same layout, made the figures of 1.2
+given here. Where a section gives figures of release
 1.1, they come from runs 12 and 16 and name them; release 1.1 is commit bf92de5, release 1.0 with
 ECO 1, a metal-only repair of the antenna rule at 13 SRAM address inputs (section 12).
 The outline, the pins and the grid are those fixed at the first freeze.
@@ -63,9 +63,9 @@ are given in the table.
 ==========  ==========================  =============================
 Corner      Largest difference          Run
 ==========  ==========================  =============================
-slow        60.2 ps (clock to output)   run 21 (67.6 ps in 1.1)
-typical     48.5 ps (clock to output)   run 21 (53.6 ps in 1.1)
-fast        37.5 ps (clock to output)   run 21 (40.2 ps in 1.1; estimate, section 11)
+slow        57.0 ps (clock to output)   run 26 (67.6 ps in 1.1)
+typical     45.1 ps (clock to output)   run 26 (53.6 ps in 1.1)
+fast        36.3 ps (clock to output)   run 26 (40.2 ps in 1.1; estimate, section 11)
 ==========  ==========================  =============================
 
 The mode constraints take their port budgets from the mean clock arrival of the block's own
@@ -174,16 +174,16 @@ of skew at slow, and release 1.2 sets itself 2.6 ns (section 12.2).
 =========  =========  ======  ================  ==============  =========  =============================
 Clock      Corner     Sinks   Insertion (ns)    Earliest (ns)   Skew (ns)  Run
 =========  =========  ======  ================  ==============  =========  =============================
-clk_cf     slow       5,558   2.075             1.574           0.501      run 21
-clk_cf     typical    5,558   1.370             0.991           0.379      run 21
-clk_cf     fast       5,558   0.954             0.657           0.297      run 21 (estimate, section 11)
-hclk       slow       197     0.925             0.790           0.134      run 21
-hclk       typical    197     0.577             0.491           0.086      run 21
-hclk       fast       197     0.369             0.313           0.056      run 21 (estimate, section 11)
+clk_cf     slow       5,558   1.937             1.491           0.446      run 26
+clk_cf     typical    5,558   1.261             0.939           0.322      run 26
+clk_cf     fast       5,558   0.854             0.615           0.240      run 26 (estimate, section 11)
+hclk       slow       197     0.846             0.686           0.159      run 26
+hclk       typical    197     0.527             0.425           0.102      run 26
+hclk       fast       197     0.338             0.274           0.065      run 26 (estimate, section 11)
 =========  =========  ======  ================  ==============  =========  =============================
 
 Release 1.1 had 2.511 ns of insertion delay and 0.482 ns of skew at slow (run 12). The chip must
-use the insertion delay of release 1.2 for the row: about 0.44 ns less at slow than 1.1, which
+use the insertion delay of release 1.2 for the row: about 0.57 ns less at slow than 1.1, which
 moves every copy's clock-to-output and input budgets by the same amount. The target of release
 1.2 is 2.6 ns at slow, 0.1 ns inside the limit.
 
@@ -420,11 +420,9 @@ sign-off and rests on the same view.
 12 Known Limits and Open Items
 ==============================
 
-The block ``selenga_cfe`` is signed off in releases 1.0 and 1.1 (runs 12 and 14 for 1.0, runs 16
-and 17 for 1.1). Release 1.2 is in closure: its sign-off run passed in run 21, while its
-``make signoff`` failed the own clock slew check at the SRAM clock pins and the pair's flat hold
-at fast, both answered in the candidate (run 22). The candidate's release run failed the slew
-limit at one SRAM data input (0.5991 ns against 0.5952 ns at slow), which the next run repairs. The pair ``selenga_cfe_pair`` is not signed off, and the
+The block ``selenga_cfe`` is signed off in releases 1.0, 1.1 and 1.2 (runs 12 and 14 for 1.0,
+runs 16 and 17 for 1.1, run 26 for 1.2: its whole run and its release run end SIGNOFF PASS). The
+pair ``selenga_cfe_pair`` is not signed off: its sign-off ends OPEN on the ``tool:`` rows, and the
 items below stay open.
 
 =================================  =============================================================

@@ -836,11 +836,12 @@ Release  Commit      Content
                      seven nets, and a Metal3 link in place of a Metal2 link on the tie
                      net of the BIST address pins, so that every SRAM input meets the
                      rule of section 11.5. No cell, port, pin or placement changes.
-1.2      889c506     Candidate in closure. Clock power recovery: gate copies bounded by load, a tree of one
-                     level fewer, padding on global-route and routed arrivals, and
-                     repairs in the order of section 12.2, with tie cells of their own
-                     for the Metal3-gated BIST address pins. Same ports, pins, pin
-                     order, outline and logic as 1.1.
+1.2      4513916     Clock power recovery, signed off: gate copies bounded by load and
+                     held to it after legalization, a tree of one level fewer, SRAM
+                     clock taps, padding on routed arrivals, and repairs in the order
+                     of section 12.2, with tie cells of their own for the
+                     Metal3-gated BIST address pins. Same ports, pins, pin order,
+                     outline and logic as 1.1.
 =======  ==========  ==================================================================
 
 An ECO starts from the final database of the release before it, which ``make`` rebuilds from

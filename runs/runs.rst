@@ -20,13 +20,17 @@ probe on its GDS. Run 13 is ``make signoff`` from a clean checkout of release 1.
 84a4acf), and run 14 its sign-off run with the release bars. Run 15 is ECO 1 in the working tree,
 with its sign-off run and the antenna probe. Run 16 is ``make signoff`` from a clean checkout of
 release 1.1 (commit bf92de5), and run 17 the ECO's sign-off run with the release bars. Runs 18
-to 22 are release 1.2: run 18 breaks the clock power of 1.1 down by class, runs 19 and 20 are the
-flow of 1.2 in the working tree, and runs 21 and 22 are ``make signoff`` from clean checkouts of
-its candidates. Their WNS and hold are the sign-off's where a sign-off run was made, and the
-flow's own figures otherwise.
+to 26 are release 1.2: run 18 breaks the clock power of 1.1 down by class, runs 19 and 20 are the
+flow of 1.2 in the working tree, runs 21, 22 and 24 are ``make signoff`` from clean checkouts of
+its candidates, runs 23 and 25 take copies of earlier builds forward with changed stages, and
+run 26 is ``make signoff`` from a clean checkout of release 1.2 (commit 4513916) with its release
+run. Their WNS and hold are the sign-off's where a sign-off run was made, and the flow's own
+figures otherwise.
 
 The layout pictures are written by ``flow/layout_image.py`` from the final GDS of each level
-(``selenga_cfe_small.png`` at 360 pixels wide for the README).
+(``selenga_cfe_small.png`` at 360 pixels wide for the README). ``selenga_cfe_power1.png``,
+``selenga_cfe_small.png`` and ``selenga_cfe_pair.png`` show release 1.2 and the pair on its
+views (run 26); ``selenga_cfe_routed.png`` shows release 1.0.
 
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC         Area mm2   Record
@@ -55,5 +59,7 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 22   9           flow       +0.260      0           +0.030      0         0           n/a        r22_make_signoff_1_2b
 23   9           flow       +0.320      0           +0.090      0         0           0.762      r23_power1_sram_slew
 24   9           sign-off   +0.572      0           +0.111      0         0           0.761      r24_make_signoff_1_2c
+25   9           sign-off   +0.568      0           +0.110      0         0           0.758      r25_power1_fit_record
+26   9           release    +0.568      0           +0.110      0         0           0.758      r26_make_signoff_1_2
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 

@@ -13,100 +13,101 @@ abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
 ## Status
 
-Release 1.2 is in closure; its candidate is commit 889c506. It recovers clock power on the frozen
-RTL (commit d291d5e, `CANDIDATES` = 9) and the synthesized netlist of release 1.1, with the same
-ports, pins, pin order, outline, macro placement and logic: gate copies bounded by load instead of
-one for every five registers, a tree of one level fewer, padding decided on the routed and
-extracted clock arrivals, power recovery with the scan controls held low followed by setup and
-then hold repair, and a tie cell of its own for each BIST address pin that reaches its gate only
-on Metal3 (Selenga-CFE Specification, section 12.2). `make power1` builds it into
-`build/selenga_cfe_power1/` from the placed tie cells of the block flow. Run 21 was
-`make signoff` from a clean checkout of commit ae236ad, the first complete flow of 1.2. Run 22
-was `make signoff` of the candidate with its `--release` run; it ended with the session before the pair's
-antenna probe, the pair's sign-off and the rtl, goals and record checks of the release run, and
-its release run failed one check (below). The figures below come from run 21 unless a row names run 22.
+Release 1.2 is commit 4513916, built and signed off by `make signoff` from a clean checkout
+(run 26). It recovers clock power on the frozen RTL (commit d291d5e, `CANDIDATES` = 9) and the
+synthesized netlist of release 1.1, with the same ports, pins, pin order, outline, macro
+placement and logic: gate copies bounded by load instead of one for every five registers, held
+to their bound after legalization, a tree of one level fewer, SRAM clock taps, padding decided
+on the routed and extracted clock arrivals, power recovery with the scan controls held low
+followed by setup and then hold repair, delay cells at the SRAM inputs moved beside them,
+drivers near their slew or capacitance limit upsized on the routed block, and a tie cell of its
+own for each BIST address pin that reaches its gate only on Metal3 (Selenga-CFE Specification,
+section 12.2). `make power1` builds it into `build/selenga_cfe_power1/` from the placed tie
+cells of the block flow. Commits after 4513916 change only records and documents.
 
-Release 1.1 is commit bf92de5 (release 1.0, commit 84a4acf, with ECO 1), signed off in runs 16 and
-17. `make signoff-1.1` repeats its whole sign-off as in run 16; it was not run again in this job.
+Run 26 was `make signoff` from a clean clone of commit 4e71ccf, moved forward to commit 4513916
+during the flow of 1.2 and before any sign-off step; the commits between them change only
+`runs/signoff.csv`, the specification and run records. Its `--release` run beside the locked
+limits ran on the same build. Run 25, a copy of the build of run 24 taken forward with the same
+flow, gave the same final netlist and DEF byte for byte and wrote the figures of record.
 
-The block of release 1.2 is **not signed off**. Its first complete flow (run 21) ends its whole
-sign-off run in SIGNOFF PASS, with its goals met, but `make signoff` of that commit failed the own
-clock slew check at the clock pins of `u_outbuf`, the pair's flat hold at fast and the pair's
-record check. The candidate answers all three (run 22: every own check that ended passed), but
-its release run failed the slew limit at one SRAM data input (`u_state3.u_macro/B_DIN[1]`,
-0.5991 ns against 0.5952 ns at slow), behind a delay cell that the global-route hold repair
-placed after that stage's design repair. The pair `selenga_cfe_pair`, rebuilt on the views of
-1.2, is routed to GDS and is **not signed off**. Release 1.1 (commit bf92de5) stays the signed-off
-release. The outline is the one fixed at the first freeze (Selenga-CFE Specification, section
-11.1).
+The block of release 1.2 is **signed off**: the whole run and the `--release` run of
+`signoff/selenga_cfe_power1.toml` end SIGNOFF PASS (run 26). The pair `selenga_cfe_pair`,
+rebuilt on the views of 1.2, is routed to GDS and its sign-off ends OPEN on its three `tool:`
+rows only (below). Release 1.1 is commit bf92de5 (release 1.0, commit 84a4acf, with ECO 1),
+signed off in runs 16 and 17; `make signoff-1.1` repeats its whole sign-off as in run 16 and was
+not run again in this job. The outline is the one fixed at the first freeze (Selenga-CFE
+Specification, section 11.1).
 
-Release 1.2 spends 7.63 mW in its clock network and 53.46 mW in all on the workload of 1.1,
+Release 1.2 spends 7.54 mW in its clock network and 53.49 mW in all on the workload of 1.1,
 against 12.83 mW and 58.84 mW in release 1.1 (run 16) and the targets of 9.6 mW and 56.0 mW. The
 table gives the power by class, from `flow/power_classes.tcl` on the sign-off's own power report.
 
-| Class | 1.1 (run 16) | 1.2 (run 21) |
+| Class | 1.1 (run 16) | 1.2 (run 25) |
 |---|---|---|
-| Clock gates | 4.236 (1,799) | 3.011 (1,187) |
-| Trunk and tree buffers | 2.918 (364) | 2.248 (189) |
-| Leaf buffers | 0.312 (80) | 0.182 (39) |
-| Padding buffers | 2.984 (1,148) | 0.390 (145) |
-| Clock wire | 2.378 | 1.799 |
-| **Clock network** | **12.828** | **7.631** |
-| Registers | 10.893 (5,731) | 10.860 (5,731) |
-| Logic | 8.132 | 8.061 |
-| Delay cells | 0.501 (894) | 0.426 (1,039) |
-| SRAMs | 26.486 (6) | 26.482 (6) |
-| **All** | **58.839** | **53.460** |
+| Clock gates | 4.236 (1,799) | 3.241 (1,286) |
+| Trunk and tree buffers | 2.918 (364) | 2.370 (202) |
+| Leaf buffers | 0.312 (80) | 0.184 (39) |
+| Padding buffers | 2.984 (1,148) | 0.005 (2) |
+| SRAM clock taps | none | 0.028 (6) |
+| Clock wire | 2.378 | 1.715 |
+| **Clock network** | **12.828** | **7.544** |
+| Registers | 10.893 (5,731) | 10.879 (5,731) |
+| Logic | 8.132 | 8.149 |
+| Delay cells | 0.501 (894) | 0.432 (680) |
+| SRAMs | 26.486 (6) | 26.484 (6) |
+| **All** | **58.839** | **53.487** |
 
-The figures in the table come from run 21 unless a row names another run. Run records are
-in `runs/`, and the pair's layout picture is `runs/selenga_cfe_pair.png`.
+Run 25 and run 26 built the same layout; the sign-off figures below come from run 26 unless a
+row names another run. Run records are in `runs/`, and the pair's layout picture is
+`runs/selenga_cfe_pair.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock clk_cf / hclk | 10.0 / 20.0 ns | 10.0 / 20.0 ns | sign-off |
-| Clock network power, workload of 1.1 | <= 9.6 mW | 7.63 mW (12.83 mW in 1.1) | sign-off `clock_power_mw` |
-| Total power, workload of 1.1 | <= 56.0 mW | 53.46 mW (58.84 mW in 1.1) | sign-off `power_mw` |
-| Setup WNS, every mode and corner | >= 0 | +0.487 ns (func, slow), run 21 | sign-off |
-| Hold WNS, every mode and corner | >= 0 | +0.003 ns (func, fast), run 21 | sign-off |
-| clk_cf insertion delay, slow (typical, fast) | <= 2.6 ns (limit 2.7) | 2.075 ns (1.370, 0.954), run 21 | flow/clock_report.tcl |
-| clk_cf skew, all sinks with SRAM clocks, slow (typical, fast) | <= 0.6 ns | 0.501 ns (0.379, 0.297), run 21 | flow/clock_report.tcl |
-| Clock-pin slew at register clock pins, typical | <= 150 ps | 142.5 ps, run 21 | sign-off |
-| Clock slew at register and SRAM clock pins, typical (slow reported) | <= 150 ps | run 22: 149.3 ps (231.8 ps slow); run 21: 174.6 ps at the clock pins of `u_outbuf`, **fail** | flow/power1/clock_slew.tcl |
-| SRAM input hold, 332 pins, slow / fast | >= 0 | +0.130 / -0.010 ns (flow extraction, run 21; sign-off +0.003 ns) | flow/clock_report.tcl |
-| Slew, capacitance, fanout, port buffers | no violation | none in run 21; run 22: 1 pin, `u_state3.u_macro/B_DIN[1]` 0.5991 ns against 0.5952 ns at slow, **fail** | sign-off |
-| Gate copies, tree buffers, leaf buffers, padding, delay cells | as the plan | 1,187, 189, 39, 145, 1,039 (1.1: 1,799, 364, 80, 1,148, 894) | power by class |
+| Clock network power, workload of 1.1 | <= 9.6 mW | 7.54 mW (12.83 mW in 1.1) | sign-off `clock_power_mw` |
+| Total power, workload of 1.1 | <= 56.0 mW | 53.49 mW (58.84 mW in 1.1) | sign-off `power_mw` |
+| Setup WNS, every mode and corner | >= 0 | +0.568 ns (func, slow) | sign-off |
+| Hold WNS, every mode and corner | >= 0 | +0.110 ns (fast) | sign-off |
+| clk_cf insertion delay, slow (typical, fast) | <= 2.6 ns (limit 2.7) | 1.937 ns (1.261, 0.854) | flow/clock_report.tcl |
+| clk_cf skew, all sinks with SRAM clocks, slow (typical, fast) | <= 0.6 ns | 0.446 ns (0.322, 0.240) | flow/clock_report.tcl |
+| Clock-pin slew at register clock pins, typical | <= 150 ps | 135.3 ps | sign-off |
+| Clock slew at register and SRAM clock pins, typical (slow, fast reported) | <= 150 ps | 140.7 ps (218.5, 92.8) | flow/power1/clock_slew.tcl |
+| SRAM input hold, 332 pins, slow / fast | >= 0 | +0.290 / +0.100 ns (flow extraction) | flow/clock_report.tcl |
+| Slew, capacitance, fanout, port buffers | no violation | none | sign-off |
+| Gate copies, tree buffers, leaf buffers, padding, delay cells | as the plan | 1,286, 202, 39, 2, 680 (1.1: 1,799, 364, 80, 1,148, 894) | power by class, run 25 |
 | Results per cycle, workload | >= 1.0 | 1.0 | sign-off |
-| Static IR drop, block, fed at the chip grid crossings | <= 2.5% | 0.094% VDD, 0.077% VSS, run 21 | sign-off |
+| Static IR drop, block, fed at the chip grid crossings | <= 2.5% | 0.121% (1.45 mV) | sign-off |
 | Die, fixed at the first freeze | 3,875,000 to 3,876,000 um2 | 1761.60 x 2199.96 um, 3,875,450 um2 | sign-off |
 | Interface of 1.1: ports, logic, pins, pin order, outline | unchanged | 5 of 5 kept | sign-off [frozen] |
-| Vote loop, slow, after recovery / final | >= 0 | +0.409 / +0.550 ns first cycle, run 21 | flow/vote_loop.tcl |
-| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 (3 of 3), 11 of 11, run 21 | sign-off |
+| Vote loop, slow, after recovery / final | >= 0 | +0.415 / +0.320 ns first cycle | flow/vote_loop.tcl |
+| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 (3 of 3), 11 of 11 | sign-off |
 | Metal3-gated BIST address pins alone on their tie nets | 24 of 24 | 24 of 24 | flow/power1/check_own_ties.py |
-| Antenna rule with the SRAMs' own ratio (kit's deck without diode credit) | no marker | none in the block or the pair of run 21 (76 markers on 18 gate shapes in 1.0) | flow/antenna_probe.py |
-| Gate-level simulation, synthesized and final | every run | 24 of 24, run 21 | sign-off |
+| Antenna rule with the SRAMs' own ratio (kit's deck without diode credit) | no marker | none in the block or the pair (76 markers on 18 gate shapes in 1.0) | flow/antenna_probe.py |
+| Gate-level simulation, synthesized and final | every run | 24 of 24 | sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | sign-off |
-| Scan chains, flushed | 9 | 9, every chain, run 21 | tests/scan |
-| Liberty against the routed block | within 100 ps | 60.2 ps slow, 48.5 typ, 37.5 fast, run 21 | flow/views/check_liberty.py |
-| Pair pass-through by abutment | every bit | 137 of 137, no added routing; twins 137; TM2.bR closest 13.16 um, run 21 | flow/pair checks |
-| Pair flat timing, every endpoint | >= 0 | run 22: setup +0.257 ns slow, hold +0.025 ns fast (run 21: hold -0.010 ns, **fail**) | flow/pair/flat_timing.tcl |
-| Pair sign-off | PASS or only `tool:` rows | FAIL in run 21: record (figures of 1.1, renewed since) and the three `tool:` rows | sign-off |
-| make ci on a clean clone | toward 20 min | 10 min 8 s on 7 cores beside run 21 (13 of 13 steps, 606 s), commit ae236ad | .ci/run |
+| Scan chains, flushed | 9 | 9, every chain | tests/scan |
+| Liberty against the routed block | within 100 ps | 57.0 ps slow, 45.1 typ, 36.3 fast | flow/views/check_liberty.py |
+| Pair pass-through by abutment | every bit | 137 of 137, no added routing; twins 137; TM2.bR closest 13.16 um | flow/pair checks |
+| Pair flat timing, every endpoint | >= 0 | setup +0.222 ns slow, hold +0.100 ns fast | flow/pair/flat_timing.tcl |
+| Pair sign-off | PASS or only `tool:` rows | OPEN on the three `tool:` rows only, 27 checks passed, record 16 of 16 | sign-off |
+| make ci on a clean clone | toward 20 min | 8 min 3 s (13 of 13 steps, 481 s), commit 4513916, empty HOME, beside run 26's last steps | .ci/run |
 
 Closed: the specification, interface and plan review, with the reviews of the first full pass
 (cases L1 to L6), of release 1.0 (cases V1 to V3) and of the clock plan of release 1.2 (cases P1
 to P4 and C1 to C8); the reference model and generated cases; the frozen RTL at 9 candidates;
-the block and pair testbenches; releases 1.0 and 1.1 with their sign-off and release runs; the
-clock power of 1.1 by class (run 18); the flow of release 1.2 to GDS with its own tie cells,
-clock structure, routed padding and repair route; the sign-off run of 1.2 (run 21, SIGNOFF PASS with its goals of 9.6 mW and 56.0 mW); the antenna probe with no marker in the block or the pair of 1.2; the Liberty views of 1.2; the scan shift, vote loop, floorplan, IR feed point and CI checks on 1.2.
+the block and pair testbenches; releases 1.0, 1.1 and 1.2 with their sign-off and release runs;
+the clock power of 1.1 by class (run 18) and of 1.2 (run 25); the antenna probe with no marker
+in the block or the pair of 1.2; the Liberty views of 1.2; the scan shift, vote loop, floorplan,
+IR feed point and CI checks on 1.2.
 
-Open: release 1.2 itself. The next run must move the global-route stage's design repair after its
-hold repair (or repeat it there), and then repeat `make signoff` and the `--release` run of
-`signoff/selenga_cfe_power1.toml` on the result; run 22 did not complete the pair's antenna probe
-or the pair's sign-off. `make signoff-1.1` would compare the pair of 1.1 with the pair's figures of
-record of 1.2, which commit 889c506 wrote, so its pair record check would fail; it was not run
-in this job. The flow's own extraction reads the SRAM input hold at fast about 10 ps below the
-sign-off's (run 21: -0.010 ns against +0.003 ns), so the pair's flat timing, which uses it, is the
-stricter of the two.
+Open: the pair's three `tool:` rows (below), tried again in run 26 with the same result.
+`make signoff-1.1` would compare the pair of 1.1 with the pair's figures of record of 1.2 (one
+file of record holds one row set for each level name), so its pair record check would fail; it
+was not run in this job. In the routed stage of 1.2, a diode net and its driver whose names
+hold escaped brackets are not found by name and so are not held through the repairs
+(STA-0361 and STA-0349 in the stage log of runs 25 and 26); the stage ended without a repair
+stop.
 
 The pair's sign-off stays open on the rows of `signoff/pending` whose reasons start with `tool:`,
 where the command cannot judge the pair through the block models (figures of run 12):
@@ -179,7 +180,7 @@ sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 kit 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the step-rule selftest of `make signoff`, model tests, case regeneration check, four-state check, `signoff --only lock,design,bench,coverage,mutants` on the block and `--only design,bench,coverage` on the pair, the flow of release 1.2 through detailed placement with its checks, `signoff --early` on the placed database of 1.2 and on the pair, the floorplan and scan check, the IR feed point check, run side by side within the machine's cores with a log of each step in `build/ci/` |
-| `make power1` | Release 1.2 from the placed tie cells of the block flow (`build/selenga_cfe/`) into `build/selenga_cfe_power1/`: own tie cells, gate copies and leaf buffers, placement repair, clock tree, recovery and setup repair, global route, detailed route, routed padding and repair route, final database, GDS and picture |
+| `make power1` | Release 1.2 from the placed tie cells of the block flow (`build/selenga_cfe/`) into `build/selenga_cfe_power1/`: own tie cells, gate copies and leaf buffers, placement repair, load fit of the clock drivers, clock tree, recovery and setup repair, global route with the delay cells moved to their SRAM inputs, detailed route, routed padding, upsizing near limits and repair route, final database, GDS and picture |
 | `make place` | Synthesis to detailed placement of the block flow of release 1.0 (databases in `build/selenga_cfe/`) |
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make views` | The hand-off views of release 1.2 in `build/selenga_cfe_views/` (GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of the models and of the modes func and shift, the pin-order file), the check that every file of the set is present and complete with its selftest, and the Liberty check at the three corners |
