@@ -327,27 +327,38 @@ Two rules of the kit shape the chip grid over the block:
 8 Resets
 ========
 
-Both resets are active low and asserted asynchronously. At power-up ``rst_cf_n`` and ``hresetn``
-must be low together for at least 4 ``hclk`` periods, which resets the configuration holding
-register to the default set. That register is released through a synchronizer on ``hclk`` two
-edges after the first of the two resets rises.
+Both resets are active low and asserted asynchronously. They are combined in one gate ahead of
+the ``hclk`` synchronizer that resets the configuration holding register, so that register returns
+to the default set whenever both are low at once, however briefly. It is released two ``hclk``
+edges after the first of the two resets rises. The chip must therefore plan its reset sequence
+with the two resets either overlapping or apart, as the table gives.
 
 =============  ===============  ================================================================
-Reset          Minimum length   Effect when asserted alone
+Reset          Minimum length   Effect
 =============  ===============  ================================================================
 ``rst_cf_n``   4 ``clk_cf``     Clears the core pipeline, the output buffer, the slots, the
                periods          neighbor record, the active and pending configuration, the
                                 status counters and the ``clk_cf`` side of both handshakes. The
                                 core is released two ``clk_cf`` edges after the rise and then
                                 reloads the holding register, so an applied configuration
-                                survives. The pass-through drops its beats while the core is
-                                in reset. The memories keep their contents.
+                                survives when no bus reset overlaps. The pass-through drops its
+                                beats while the core is in reset. The memories keep their
+                                contents.
 ``hresetn``    4 ``hclk``       Clears the ``hclk`` side of both handshakes and, from the second
                periods          ``hclk`` edge, the staging registers and the apply request.
                                 ``ahb_hreadyout`` is high and no transfer is accepted. The
                                 holding register keeps its set, and a transfer cut short is sent
-                                again when the reset ends.
+                                again, with its flush flag, when the reset ends.
+Both           4 ``hclk``       The effects of both rows, and the holding register returns to
+               periods of       the default set with no transfer owed. Required at power-up.
+               overlap
 =============  ===============  ================================================================
+
+Resets that do not overlap in this way must lie apart, one rising at least one ``hclk`` period
+(20 ns) before the other falls, so that the applied set is kept. ``rst_cf_n`` reaches the gate
+within its 10 ns bound and ``hresetn`` within the 11 ns that its 9 ns AHB input budget leaves of
+the ``hclk`` period, so closer edges can leave a short pulse at the gate, which can reset the
+holding register or only part of it.
 
 ``rst_cf_n`` is timed as an asynchronous input with a 10 ns bound to its synchronizers, and
 ``hresetn`` as an AHB input released in step with ``hclk``. In scan mode ``scan_mode`` bypasses

@@ -132,14 +132,26 @@ RATIO to WEIGHT are the staging registers. Their reset values are the default se
 of the specification. They are cleared by ``hresetn`` as section 9.3 of the specification
 describes.
 
-Writing CONTROL with APPLY set applies the staging set (section 8.1 of the specification), and
-APPLY reads 1 while the resulting transfer is pending. Writing FLUSH set starts a transfer that
-carries the flush flag and the unchanged holding register. FLUSH reads 0. A write with both bits
-set applies and flushes in one transfer.
+Writing CONTROL with APPLY set applies the staging set (section 8.1 of the specification).
+Writing FLUSH set starts a transfer that carries the flush flag and the unchanged holding
+register. FLUSH reads 0. A write with both bits set applies and flushes in one transfer.
 
-STATUS bit 1 is set while a configuration is active in the core. Bits 2 and 3 and DROPPED are
-the core's sticky overflow and sequence-error bits and dropped-line counter, cleared only by
-``rst_cf_n``. They reach STATUS through the status handshake, a few cycles after they change.
+STATUS bit 0 is set while a transfer is pending, and CONTROL bit 0 (APPLY) reads the same bit.
+Besides an apply or a flush, the reload that the core requests after ``rst_cf_n`` and the re-send
+of a transfer that ``hresetn`` cut short are pending transfers too, and an APPLY or FLUSH gets
+ERROR while any of them is pending. At the rated clocks the transfer of an apply or a flush is
+pending for 8 ``hclk`` periods at any phase between the clocks, counted from the end of the wait
+state of the CONTROL write. A read whose address phase ends up to 7 ``hclk`` periods after the
+write completes therefore returns bit 0 set, and a later read returns it clear. The reload is
+pending from at most 5 ``hclk`` periods after ``rst_cf_n`` rises until it has completed.
+
+STATUS bit 1 is set while the core holds a configuration, active or pending, so it reads 1 as
+soon as a set has landed in the core and before that set becomes active. Bits 2 and 3 and DROPPED
+are the core's sticky overflow and sequence-error bits and dropped-line counter, cleared only by
+``rst_cf_n``. Bits 1 to 3 and DROPPED reach STATUS through the status handshake, and at the rated
+clocks a read returns a change in the core at most 12 ``hclk`` periods after it (the status lag).
+While the core is in reset, STATUS bits 1 to 3 and DROPPED keep their values from before the
+reset, and show the cleared core within the status lag after the reset ends.
 
 The configuration vector of HOLD_LOW and HOLD_HIGH is packed as follows:
 
@@ -188,7 +200,8 @@ A transfer gets ERROR, and changes nothing, in these cases:
 - ``ahb_hsize`` is not a word (a read then gets the wait state and the ERROR cycles too),
 - a RATIO write whose bits 2 to 0 give code 5 to 7, or a ratio whose candidate count exceeds
   ``CANDIDATES`` (higher bits are ignored),
-- a CONTROL write with APPLY or FLUSH set while a transfer is pending,
+- a CONTROL write with APPLY or FLUSH set while a transfer is pending, including a reload or a
+  re-send (section 2),
 - a CONTROL write with APPLY set while the staging set is not legal (section 2.2 of the
   specification).
 
@@ -201,20 +214,25 @@ resource.
 =========================================  ==================================================
 Case                                       Outcome
 =========================================  ==================================================
-APPLY or FLUSH while a transfer is         ERROR. Nothing changes. The pending transfer
-pending                                    completes with the set it carries.
+APPLY or FLUSH while a transfer is         ERROR. Nothing changes. The pending transfer,
+pending                                    which can be a reload or a re-send, completes
+                                           with the set it carries.
 Staging writes while a transfer is         Allowed. They change the staging registers only,
 pending                                    and a later apply takes them.
 ``hresetn`` while a transfer is pending    The holding register keeps the complete old or
                                            new set. A transfer that the reset cut short is
-                                           sent again when ``hresetn`` rises, so the core
-                                           receives the holding register, possibly twice.
+                                           sent again, with its flush flag, when ``hresetn``
+                                           rises, so the core receives the holding register,
+                                           possibly twice.
 ``rst_cf_n`` while a transfer is pending   The core requests a reload. The pending transfer
                                            or a new one delivers the holding register.
 Apply arriving while an earlier set is     The newer set replaces the pending copy. Only the
 pending in the core                        newer one becomes active.
-Reload request and APPLY together          One transfer serves both, with the holding
-                                           register as it is when the transfer starts.
+Reload request and APPLY together          When the APPLY commits before the reload
+                                           request reaches ``hclk``, one transfer serves
+                                           both, with the holding register as it is when
+                                           the transfer starts. A later APPLY gets ERROR
+                                           until the reload has completed.
 State word read and written                A read and a write of one word are at least 16
                                            cycles apart, so every read returns the write of
                                            the previous firing. Reads and writes of

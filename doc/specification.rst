@@ -353,10 +353,13 @@ Bits        Field           Meaning
 6.2 Output buffer
 -----------------
 
-Results are queued in a 512-word FIFO in ``u_outbuf`` and leave through a register skid stage on
-the valid/ready interface ``res_valid``, ``res_ready`` and ``res_data``. A word is transferred in
-every cycle in which ``res_valid`` and ``res_ready`` are both high. With ``res_ready`` held high
-one result leaves per cycle.
+Results are queued in a 512-word FIFO in ``u_outbuf`` and leave through an output stage of four
+words (the output register and three skid places) on the valid/ready interface ``res_valid``,
+``res_ready`` and ``res_data``. While ``res_ready`` is low the buffer holds 516 results before the
+first is dropped. A word is transferred in every cycle in which ``res_valid`` and ``res_ready`` are
+both high. ``res_valid`` is high whenever a result is waiting (after the latency of section 7 when
+the buffer was empty), so a result leaves at every edge at which ``res_ready`` is high, however
+briefly it is held.
 
 The FIFO counts its free places as 512 minus the words written to the macro and not yet read
 from it. A result is written when the buffer is not dropping and at least one place is free. When
@@ -431,7 +434,7 @@ those of section 5.4 only when the tag of the short line equals that of line l -
 Configuration fields are written over AHB into staging registers on ``hclk`` (section 9 of the
 interface). Writing CONTROL with APPLY set checks the staging set and, when it is legal and no
 transfer is pending, copies it into the holding register. AHB cannot write the holding register,
-and ``hresetn`` does not clear it.
+and ``hresetn`` alone does not clear it.
 
 A transfer then moves the holding register and a flush flag into ``clk_cf`` by a four-phase
 request and acknowledge. The ``hclk`` side raises the request with the data stable. The
@@ -439,25 +442,33 @@ request and acknowledge. The ``hclk`` side raises the request with the data stab
 acknowledge. The request falls after the acknowledge is seen, and the acknowledge falls after the
 request is seen low. A transfer is pending from the apply until the acknowledge is seen low.
 
+Each level of this handshake and of the status handshake (section 8.4) crosses a two-stage
+synchronizer and is answered at the next edge of the receiving clock. At the rated clocks the
+``clk_cf`` side answers between 1 and 1.5 ``hclk`` periods after the ``hclk`` edge that launched
+the level, so its answer is always first sampled at the second ``hclk`` edge after that edge. The
+time for which a transfer is pending therefore does not depend on the phase between the clocks.
+It is given with the status lag in the Selenga-CFE Interface, section 2.
+
 A transfer with the flush flag clears every open bit on arrival. Writing CONTROL with FLUSH set
 starts such a transfer with the unchanged holding register.
 
 A copy into the holding register stays owed to the core until the ``clk_cf`` side has captured
-it. The owed flag, like the holding register, is cleared only at power-up. A transfer that
-``hresetn`` cuts short is therefore sent again when the bus reset ends, and the core always
-receives the latest holding register, once or, when the cut came after its capture, twice.
+it. The owed flag, like the holding register, is cleared only while both resets are low together
+(section 9.3). A transfer that ``hresetn`` alone cuts short is therefore sent again, with its flush
+flag, when the bus reset ends, and the core always receives the latest holding register, once or,
+when the cut came after its capture, twice.
 
 8.2 Activation and generations
 ------------------------------
 
 The pending copy becomes active at the first sample of a firing when every open bit is clear
 (the first sample of an interleave group) and at least 64 cycles have passed since the previous
-activation. Two configuration banks hold the two most recent active sets. At an activation the
-pending copy is written to the bank that is not in use and the generation bit toggles. From
-there a generation bit travels with every sample, and each unit takes its fields from the bank
-that the sample's bit selects, so that every result of a group is computed with one
-configuration. A bank is rewritten only at the activation after next, at least 64 cycles later,
-when no sample of its generation remains in the pipeline.
+activation (a core reset forgets the previous activation). Two configuration banks hold the two
+most recent active sets. At an activation the pending copy is written to the bank that is not in
+use and the generation bit toggles. From there a generation bit travels with every sample, and
+each unit takes its fields from the bank that the sample's bit selects, so that every result of a
+group is computed with one configuration. A bank is rewritten only at the activation after next,
+at least 64 cycles later, when no sample of its generation remains in the pipeline.
 
 8.3 Reload after a core reset
 -----------------------------
@@ -465,11 +476,14 @@ when no sample of its generation remains in the pipeline.
 The core holds no configuration after ``rst_cf_n``. When the core reset ends it requests a
 transfer of the holding register, and the ``hclk`` side starts one as soon as it is idle. Samples
 are discarded until a configuration is active, and the first sample after its arrival starts a
-firing. An applied configuration therefore survives a core reset.
+firing. An applied configuration therefore survives a core reset that lies apart from every bus
+reset (section 9.3).
 
-At power-up the holding register is reset to the default set of section 2.2 while ``rst_cf_n``
-and ``hresetn`` are both low. The reset is released through a synchronizer on ``hclk``, two edges
-after the first of the two resets rises, and is bypassed in scan mode.
+The holding register is reset to the default set of section 2.2 whenever ``rst_cf_n`` and
+``hresetn`` are both low, at power-up and at any other time. A core reset asserted while the bus
+is in reset therefore returns the applied set to the default. The reset is released through a
+synchronizer on ``hclk``, two edges after the first of the two resets rises, and is bypassed in
+scan mode.
 
 8.4 Status
 ----------
@@ -478,7 +492,9 @@ A second four-phase handshake runs continuously from ``clk_cf`` to ``hclk`` and 
 status: whether the core holds a configuration (active, or pending while none is active), the
 sticky overflow bit, the sticky sequence-error bit and the dropped-line counter. The
 sequence-error bit is set by every result with a sequence error, dropped ones included. The
-dropped-line counter saturates at 65,535.
+dropped-line counter saturates at 65,535. At the rated clocks the ``clk_cf`` side samples a new
+status word every 8 ``hclk`` periods, and the word reaches the ``hclk`` registers within 3 ``hclk``
+periods of its sampling.
 
 9 Clocks, Resets and Modes
 ==========================
@@ -488,6 +504,15 @@ dropped-line counter saturates at 65,535.
 
 ``clk_cf`` runs at 100 MHz and ``hclk`` at 50 MHz, asynchronous to each other. Only the two
 handshakes of section 8, the status and the resets cross between them.
+
+The function holds for any ``hclk`` frequency up to 50 MHz, at any phase to ``clk_cf``. Both
+handshakes are four-phase and synchronized in both directions, and each data word is captured
+at least two periods of the receiving clock after it last changed. The status word is sampled
+whole, and its overflow and sequence-error bits are sticky and its counter saturates, so a slower
+``hclk`` loses no event and only sees the core later. Timing is closed with ``hclk`` at 50 MHz,
+which covers every lower frequency, and a faster ``hclk`` is not supported. Below 50 MHz the time
+for which a transfer is pending and the status lag (Selenga-CFE Interface, section 2) grow with
+the ``hclk`` period.
 
 9.2 Core reset
 --------------
@@ -514,7 +539,17 @@ cleared. The staging registers and the apply request are cleared synchronously, 
 that had already started finishes with the complete old or new set. The first transfer after
 ``hresetn`` rises is served normally. The minimum length is 4 ``hclk`` periods.
 
-At power-up both resets must be low together for at least 4 ``hclk`` periods.
+``rst_cf_n`` and ``hresetn`` are combined in one gate ahead of the ``hclk`` synchronizer of the
+holding register reset (section 8.3), so the holding register and the owed flag are reset whenever
+both pins are low at once, however briefly. At power-up both resets must be low together for at
+least 4 ``hclk`` periods. At any other time the two resets must either overlap for at least 4
+``hclk`` periods, which resets the holding register and the owed flag, or lie apart. To keep the
+applied set, one reset must rise at least one ``hclk`` period (20 ns) before the other falls,
+because the two paths to the gate are timed differently. ``rst_cf_n`` reaches it within its 10 ns
+bound, and ``hresetn``, an AHB input, within the 11 ns that its 9 ns input budget leaves of the
+``hclk`` period. The gate can therefore see the two edges up to 11 ns out of their order at the
+pins, and closer edges can leave a short pulse there, which can reset the holding register or only
+part of it.
 
 9.4 Modes
 ---------
