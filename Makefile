@@ -9,14 +9,15 @@ BLOCK      := selenga_cfe
 PAIR       := selenga_cfe_pair
 POWER1     := selenga_cfe_power1
 COMPACT    := selenga_cfe_compact
+FIX1       := selenga_cfe_fix1
 BUILD      := build
 PYROAD     := openroad -python -exit
 
 .PHONY: ci test model-test cases cases-check function flow-ci early check-floorplan \
-        synth place pair-synth eco1 power1 compact views views-compact views-1.1 views-1.0 \
+        synth place pair-synth eco1 power1 compact fix1 fix1-rtl views views-compact views-1.4 views-1.1 views-1.0 \
         antenna-probe-release antenna-probe-eco1 antenna-probe-pair-eco1 antenna-probe-power1 \
-        antenna-probe-pair-power1 antenna-probe-compact antenna-probe-pair-compact \
-        signoff signoff-1.2 signoff-1.1 signoff-steps-selftest clean
+        antenna-probe-pair-power1 antenna-probe-compact antenna-probe-pair-compact antenna-probe-fix1 \
+        antenna-probe-pair-fix1 pair-fix1 signoff signoff-1.2 signoff-1.1 signoff-compact signoff-steps-selftest clean
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -25,7 +26,7 @@ PYROAD     := openroad -python -exit
 test: ci
 
 .PHONY: function-block function-pair early-block early-pair flow-ci-compact early-compact \
-        check-floorplan-compact
+        check-floorplan-compact function-fix1 flow-ci-fix1 early-fix1 check-floorplan-fix1
 
 # The steps below run side by side, each with its own log under build/ci
 ci:
@@ -55,6 +56,9 @@ function-block:
 function-pair:
 	signoff run signoff/$(PAIR).toml --only design,bench,coverage $(CORES_OPTION)
 
+function-fix1: fix1-rtl
+	signoff run signoff/$(FIX1).toml --only lock,design,bench,coverage,mutants $(CORES_OPTION)
+
 # Release 1.2 through detailed placement, from the tie cells of the block
 # flow. The ties are built first, so that the 1.2 flow finds them in place.
 PLACED_ODB := $(BUILD)/$(POWER1)/6_6_detail_place.odb
@@ -72,6 +76,13 @@ flow-ci-compact:
 	$(MAKE) -C flow/compact place CANDIDATES=$(CANDIDATES)
 	$(MAKE) -C flow/compact ci-place CANDIDATES=$(CANDIDATES) CI_ODB=$(CURDIR)/$(COMPACT_PLACED)
 
+# Release 1.4 through detailed placement, from its repaired RTL
+FIX1_PLACED := $(BUILD)/$(FIX1)/6_6_detail_place.odb
+
+flow-ci-fix1:
+	$(MAKE) -C flow/fix1 place CANDIDATES=$(CANDIDATES)
+	$(MAKE) -C flow/fix1 ci-place CANDIDATES=$(CANDIDATES) CI_ODB=$(CURDIR)/$(FIX1_PLACED)
+
 early: early-block early-pair
 
 early-block:
@@ -79,6 +90,9 @@ early-block:
 
 early-compact:
 	signoff run signoff/$(COMPACT).toml --early $(COMPACT_PLACED) $(CORES_OPTION)
+
+early-fix1:
+	signoff run signoff/$(FIX1).toml --early $(FIX1_PLACED) $(CORES_OPTION)
 
 early-pair: pair-synth
 	signoff run signoff/$(PAIR).toml --early $(BUILD)/$(PAIR)/1_synth.v $(CORES_OPTION)
@@ -90,6 +104,10 @@ check-floorplan:
 	  --chains $(BUILD)/$(BLOCK)/scan_chains.txt
 	$(PYROAD) flow/check_floorplan_selftest.py $(BUILD)/$(BLOCK)/3_scan.odb $(PLACED_ODB) \
 	  --scratch $(BUILD)/checks/floorplan_placed
+
+# The placed database of 1.4 against its own floorplan and chain list
+check-floorplan-fix1:
+	$(MAKE) -C flow/fix1 check-floorplan check-floorplan-selftest SELFTEST_DIR=$(CURDIR)/$(BUILD)/checks/floorplan_fix1
 
 # The derivative's placed database against its own settings, scan database
 # and chain list
@@ -120,10 +138,17 @@ eco1:
 power1:
 	$(MAKE) -C flow/power1 all CANDIDATES=$(CANDIDATES)
 
-# Release 1.3, the compact derivative, from the synthesized netlist of the
-# block flow
+# The compact derivative, from the synthesized netlist of the block flow
 compact:
 	$(MAKE) -C flow/compact all CANDIDATES=$(CANDIDATES)
+
+# Release 1.4, the RTL repair: the patch of eco/ on a copy of the RTL, then
+# the block flow to the tie cells and the stages of 1.2
+fix1:
+	$(MAKE) -C flow/fix1 all CANDIDATES=$(CANDIDATES)
+
+fix1-rtl:
+	$(MAKE) -C flow/fix1 rtl
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -142,6 +167,17 @@ views:
 
 views-compact:
 	$(MAKE) -C flow/views $(VIEW_CHECKS) $(VIEWS_COMPACT)
+
+views-1.4:
+	$(MAKE) -C flow/views $(VIEW_CHECKS) BLOCK_RESULTS=$(CURDIR)/$(BUILD)/$(FIX1) \
+	  VIEWS_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK)_views_1.4 VIEWS_SCRATCH=$(CURDIR)/$(BUILD)/views_scratch_1.4
+
+# The pair of two 1.4 macros on their views, from the repaired RTL
+PAIR_FIX1 := BLOCK_VIEWS=$(CURDIR)/$(BUILD)/$(BLOCK)_views_1.4 RESULTS_DIR=$(CURDIR)/$(BUILD)/$(PAIR)_1.4 \
+             SCRATCH_DIR=$(CURDIR)/$(BUILD)/pair_scratch_1.4 DESIGN_JSON=$(CURDIR)/designs/$(PAIR)_fix1.json
+
+pair-fix1: fix1-rtl
+	$(MAKE) -C flow/pair all $(PAIR_FIX1)
 
 views-1.1:
 	$(MAKE) -C flow/views $(VIEW_CHECKS) BLOCK_RESULTS=$(CURDIR)/$(BUILD)/$(BLOCK)_eco1 \
@@ -188,15 +224,28 @@ antenna-probe-pair-compact:
 	  ANTENNA_PAIR_GDS=$(BUILD)/$(PAIR)_compact/6_final.gds ANTENNA_PAIR_ODB=$(BUILD)/$(PAIR)_compact/6_final.odb \
 	  ANTENNA_PAIR_BLOCK_ODB=$(BUILD)/$(COMPACT)/7_final.odb
 
+antenna-probe-fix1:
+	$(MAKE) antenna-probe-block ANTENNA_OUT=$(BUILD)/antenna_probe/fix1 \
+	  ANTENNA_BLOCK_GDS=$(BUILD)/$(FIX1)/7_final.gds ANTENNA_BLOCK_ODB=$(BUILD)/$(FIX1)/7_final.odb
+
+antenna-probe-pair-fix1:
+	$(MAKE) antenna-probe-pair ANTENNA_OUT=$(BUILD)/antenna_probe/fix1_pair \
+	  ANTENNA_PAIR_GDS=$(BUILD)/$(PAIR)_1.4/6_final.gds ANTENNA_PAIR_ODB=$(BUILD)/$(PAIR)_1.4/6_final.odb \
+	  ANTENNA_PAIR_BLOCK_ODB=$(BUILD)/$(FIX1)/7_final.odb
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Both levels of release 1.2 and of the compact derivative from RTL to GDS,
-# then sign-off and the own checks. Every step runs whose inputs were built,
-# and the summary lists those that failed. signoff-1.2 and signoff-1.1 repeat
-# the sign-off of the earlier releases.
+# Release 1.4 from RTL to GDS at both levels, with release 1.2, from which
+# its [frozen] table starts, then sign-off and the own checks. Every step
+# runs whose inputs were built, and the summary lists those that failed.
+# signoff-1.2 and signoff-1.1 repeat the sign-off of the earlier releases,
+# and signoff-compact that of the compact derivative beside release 1.2.
 signoff:
-	$(PYTHON) tests/signoff_steps.py --release 1.3
+	$(PYTHON) tests/signoff_steps.py --release 1.4
+
+signoff-compact:
+	$(PYTHON) tests/signoff_steps.py --release compact
 
 signoff-1.2:
 	$(PYTHON) tests/signoff_steps.py --release 1.2
@@ -213,4 +262,6 @@ clean:
 	  $(BUILD)/$(BLOCK)_views $(BUILD)/views_scratch $(BUILD)/cases $(BUILD)/signoff \
 	  $(BUILD)/$(COMPACT) $(BUILD)/$(BLOCK)_views_compact $(BUILD)/views_scratch_compact \
 	  $(BUILD)/$(PAIR)_compact $(BUILD)/pair_scratch_compact $(BUILD)/antenna_probe/compact \
-	  $(BUILD)/antenna_probe/compact_pair
+	  $(BUILD)/antenna_probe/compact_pair $(BUILD)/$(FIX1) $(BUILD)/$(FIX1)_base $(BUILD)/$(FIX1)_rtl \
+	  $(BUILD)/$(BLOCK)_views_1.4 $(BUILD)/views_scratch_1.4 $(BUILD)/$(PAIR)_1.4 $(BUILD)/pair_scratch_1.4 \
+	  $(BUILD)/antenna_probe/fix1 $(BUILD)/antenna_probe/fix1_pair

@@ -222,14 +222,14 @@ Result = namedtuple("Result", "word line gate last_gate sequence_error")
 
 
 class Firing:
-    def __init__(self, key, slot, index, sequence_error, config, generation):
+    def __init__(self, key, slot, index, sequence_error, config, activation):
         self.key = key
         self.slot = slot
         self.index = index
         self.final = key[2]
         self.sequence_error = sequence_error
         self.config = config
-        self.generation = generation
+        self.activation = activation
         self.length = 0
 
 
@@ -250,13 +250,14 @@ class CfeModel:
     def reset(self):
         self.banks = [None, None]
         self.generation = 0
+        self.activations = 0
         self.pending = None
         self.last_activation = None
         self.sequence_error = False
         self._clear_slots()
         self.firing = None
         self.record = []
-        self.vote_generation = None
+        self.vote_activation = None
         self.history = []
         self.run = None
         self.window = {}
@@ -274,6 +275,7 @@ class CfeModel:
 
     def _activate(self, cycle):
         self.generation ^= 1
+        self.activations += 1
         self.banks[self.generation] = self.pending
         self.pending = None
         self.last_activation = cycle
@@ -347,7 +349,7 @@ class CfeModel:
         sequence_error = last and (self.error[slot] or index != config.ensemble - 1)
         self.count[slot] = index
         self.open[slot] = not last
-        self.firing = Firing(key, slot, index, sequence_error, config, self.generation)
+        self.firing = Firing(key, slot, index, sequence_error, config, self.activations)
 
     def _result(self, firing, line, gate, r0, r1, r2, cycle):
         config = firing.config
@@ -392,9 +394,11 @@ class CfeModel:
 
     def _vote(self, firing, line, gate, candidates, vote, cycle):
         config = firing.config
-        if firing.generation != self.vote_generation:
+        # Every activation since the last result clears the record. The
+        # generation bit alone repeats after two activations.
+        if firing.activation != self.vote_activation:
             self.record = []
-            self.vote_generation = firing.generation
+            self.vote_activation = firing.activation
 
         self._read_neighbors(cycle, gate)
         neighbors = []

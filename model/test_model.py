@@ -631,6 +631,34 @@ def test_generation_change_clears_record():
     assert words == run(alone, group_stream(config, [3], signal))
 
 
+def test_two_activations_without_result_clear_record():
+    config = Config(ratio=0, ensemble=3, gates=16, lines=1, threshold=0, tolerance=100, weight=255)
+    x = -2368 * math.pi / 4096
+
+    def signal(line, gate):
+        return [(round(2000 * math.cos(x * acc + 0.1 * gate)), round(2000 * math.sin(x * acc + 0.1 * gate)))
+                for acc in (0, 2, 5)]
+
+    model = CfeModel()
+    model.deliver(config, cycle=0)
+    stream = group_stream(config, [0], signal) + group_stream(config, [1], signal)
+    words = run(model, stream, start=10)
+    assert len(words) == 32 and all(wrap(w, 13) == -2368 for w in words)
+    assert model.record == [1, 0]
+
+    # Line 50 activates the second set and ends no firing, so it gives no result
+    model.deliver(config, flush=True, cycle=200)
+    lone = [(i, q, 50, 1, False) for i, q in (signal(50, gate)[0] for gate in range(16))]
+    assert run(model, lone, start=300) == []
+
+    # The third activation brings the generation bit back to that of lines 0
+    # and 1, and still no earlier line votes
+    model.deliver(config, flush=True, cycle=400)
+    words = run(model, group_stream(config, [2], lambda line, gate: [(0, 0)] * 3), start=500)
+    assert words == [0x2000038D] + [0x0000038D] * 15
+    assert model.record == [2]
+
+
 def test_memory_content_never_reaches_output():
     config = Config(ratio=2, ensemble=4, gates=32, lines=2, threshold=3, weight=90)
     signal = noisy_signal(2, 4)

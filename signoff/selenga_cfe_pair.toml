@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 include = "signoff/selenga_cfe_pair.limits.toml"
-design  = "designs/selenga_cfe_pair.json"
+design  = "$pair_design"
 name    = "selenga_cfe_pair-$release"
 
 # Release 1.2 by default. Another release gives its name, pair, views and
@@ -12,6 +12,7 @@ name    = "selenga_cfe_pair-$release"
 # set for each pair.
 [vars]
 release      = "1.2"
+pair_design  = "designs/selenga_cfe_pair.json"
 results      = "build/selenga_cfe_pair"
 block_views  = "build/selenga_cfe_views"
 block_report = "build/signoff/selenga_cfe_power1/report.json"

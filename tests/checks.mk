@@ -5,7 +5,7 @@
 
 PYTHON ?= python3
 
-.PHONY: xcheck xcheck-selftest scan-shift scan-shift-selftest
+.PHONY: xcheck xcheck-selftest xcheck-fix1 xcheck-fix1-selftest scan-shift scan-shift-selftest
 
 # Four-state simulation of the RTL from unknown registers and memories
 xcheck:
@@ -13,6 +13,17 @@ xcheck:
 
 xcheck-selftest:
 	$(PYTHON) tests/xcheck/xcheck_selftest.py
+
+# The same on the repaired RTL of release 1.4
+FIX1_DESIGN := designs/selenga_cfe_fix1.json
+
+xcheck-fix1:
+	$(MAKE) -C flow/fix1 rtl
+	$(PYTHON) tests/xcheck/xcheck.py --design $(FIX1_DESIGN) --out build/checks/xcheck_fix1
+
+xcheck-fix1-selftest:
+	$(MAKE) -C flow/fix1 rtl
+	$(PYTHON) tests/xcheck/xcheck_selftest.py --design $(FIX1_DESIGN) --out build/checks/xcheck_selftest_fix1
 
 # Flush of every scan chain on the final netlist of release 1.2. An empty
 # SCAN_NETLIST takes the newest netlist of the block flow instead, as the
@@ -64,7 +75,7 @@ power-sources-selftest:
 # ===========================================================================
 # Mutant equivalence proofs
 # ===========================================================================
-.PHONY: formal formal-selftest
+.PHONY: formal formal-selftest formal-fix1 formal-fix1-selftest
 FORMAL_BUILD ?= build/formal
 
 # Surviving mutants proved equivalent under the specification's input rules
@@ -74,3 +85,26 @@ formal:
 # Each proof must find a counterexample once its input rule is dropped
 formal-selftest:
 	$(MAKE) -f tests/formal/Makefile formal-selftest FORMAL_BUILD=$(FORMAL_BUILD)
+
+# The vote proof again on the repaired RTL of release 1.4
+formal-fix1 formal-fix1-selftest:
+	$(MAKE) -C flow/fix1 rtl
+	$(MAKE) -f tests/formal/Makefile $@ FORMAL_BUILD=$(FORMAL_BUILD)
+
+# ===========================================================================
+# Activation delay of release 1.4
+# ===========================================================================
+# The delayed activation must meet the vote entry with the first result of
+# its generation in every testbench run. One cycle less or more must be
+# caught.
+.PHONY: activation-probe activation-probe-selftest
+ACTIVATION_OUT ?= build/checks/activation_probe
+
+activation-probe:
+	$(MAKE) -C flow/fix1 rtl
+	$(PYTHON) tests/activation/activation_probe.py --out $(ACTIVATION_OUT)
+
+activation-probe-selftest:
+	$(MAKE) -C flow/fix1 rtl
+	$(PYTHON) tests/activation/activation_probe.py --delay 21 --expect-fail --out $(ACTIVATION_OUT)_21
+	$(PYTHON) tests/activation/activation_probe.py --delay 23 --expect-fail --out $(ACTIVATION_OUT)_23

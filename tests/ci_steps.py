@@ -26,23 +26,35 @@ make = ["make", "--no-print-directory"]
 # ===========================================================================
 # Each step is a target of the top Makefile, with the steps that it needs and
 # the cores that it keeps busy. flow-ci builds the block flow through its tie
-# cells and release 1.2 through detailed placement, and flow-ci-compact the
-# compact derivative through detailed placement, all at THREADS = 8 from
-# their settings. The derivative starts from the block flow's netlist, so it
-# follows flow-ci. A signoff step is given its cores as SIGNOFF_CORES.
-# Steps start in this order once their needs have passed and their cores are
-# free.
+# cells and release 1.2 through detailed placement, flow-ci-fix1 release 1.4
+# from its repaired RTL, and flow-ci-compact the compact derivative, each
+# through detailed placement at THREADS = 8 from their settings. The flows
+# spend much of their time in single-threaded steps, so each counts 7 cores
+# and two run side by side. The derivative starts from the block flow's
+# netlist, so it follows flow-ci. A signoff step is given its cores as
+# SIGNOFF_CORES. Steps start in this order once their needs have passed and
+# their cores are free.
 STEPS = [
     # name                      needs                             cores  signoff
-    ("flow-ci",                 [],                               8,     False),
-    ("flow-ci-compact",         ["flow-ci"],                      8,     False),
+    ("fix1-rtl",                [],                               1,     False),
+    ("flow-ci",                 [],                               7,     False),
+    ("flow-ci-fix1",            ["fix1-rtl"],                     7,     False),
+    ("flow-ci-compact",         ["flow-ci"],                      7,     False),
     ("check-floorplan",         ["flow-ci"],                      1,     False),
+    ("check-floorplan-fix1",    ["flow-ci-fix1"],                 1,     False),
     ("check-floorplan-compact", ["flow-ci-compact"],              1,     False),
+    ("function-fix1",           ["fix1-rtl"],                     4,     True),
     ("function-block",          [],                               4,     True),
     ("function-pair",           [],                               3,     True),
+    ("early-fix1",              ["flow-ci-fix1"],                 3,     True),
     ("early-block",             ["flow-ci"],                      3,     True),
     ("early-compact",           ["flow-ci-compact"],              3,     True),
     ("early-pair",              [],                               2,     True),
+    ("formal-fix1",             ["fix1-rtl"],                     1,     False),
+    ("formal-fix1-selftest",    ["fix1-rtl"],                     1,     False),
+    ("activation-probe",        ["fix1-rtl"],                     1,     False),
+    ("activation-probe-selftest", ["fix1-rtl"],                   1,     False),
+    ("xcheck-fix1",             ["fix1-rtl"],                     1,     False),
     ("xcheck",                  [],                               1,     False),
     ("xcheck-selftest",         [],                               1,     False),
     ("model-test",              [],                               1,     False),

@@ -12,12 +12,13 @@ import time
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 parser = argparse.ArgumentParser(description="Build both levels to GDS and run sign-off and the own checks.")
-parser.add_argument("--release", choices=["1.3", "1.2", "1.1"], default="1.3", help="the release whose steps run")
+parser.add_argument("--release", choices=["1.4", "compact", "1.2", "1.1"], default="1.4",
+                    help="the release whose steps run (compact: the compact derivative beside 1.2)")
 parser.add_argument("--jobs", type=int, default=6, help="parallel checks of each sign-off run")
 parser.add_argument("--cores", type=int, default=len(os.sched_getaffinity(0)),
                     help="cores for all running steps together (default: the cores of this machine)")
-parser.add_argument("--out", help="folder for the logs and the summary (default build/signoff_steps, "
-                                  "build/signoff_steps_1.2 and build/signoff_steps_1.1 for the earlier releases)")
+parser.add_argument("--out", help="folder for the logs and the summary (default build/signoff_steps for 1.4, "
+                                  "else build/signoff_steps_RELEASE)")
 parser.add_argument("--only", help="comma-separated step names")
 parser.add_argument("--list", action="store_true", help="print the steps and stop")
 parser.add_argument("--selftest", action="store_true",
@@ -32,6 +33,8 @@ block = os.path.join(build, "selenga_cfe")
 eco1 = os.path.join(build, "selenga_cfe_eco1")
 power1 = os.path.join(build, "selenga_cfe_power1")
 compact = os.path.join(build, "selenga_cfe_compact")
+fix1 = os.path.join(build, "selenga_cfe_fix1")
+fix1_base = os.path.join(build, "selenga_cfe_fix1_base")
 
 
 def signoff_run(name, *extra, out=None):
@@ -41,6 +44,10 @@ def signoff_run(name, *extra, out=None):
 
 def sources_check(odb):
     return pyroad + ["flow/power_sources.py", odb, "signoff/selenga_cfe_sources.toml", "--check"]
+
+
+def pair_make(target, settings):
+    return make + ["-C", "flow/pair", target, *settings]
 
 
 # ===========================================================================
@@ -134,7 +141,7 @@ STEPS_1_1 = [
                                                                        out="selenga_cfe_pair-1.1")),
 ]
 
-# Release 1.3
+# The compact derivative
 # Every step of 1.2 and the compact derivative's own. The derivative starts
 # from the block flow's synthesized netlist, which the ties step leaves, and
 # its sign-off starts from the final database of 1.2. Three flows of 7 cores
@@ -188,7 +195,7 @@ STEPS_COMPACT = [
     ("compact_pair_antenna",   ["compact_pair"],                    2,     make + ["antenna-probe-pair-compact"]),
 ]
 
-ORDER_1_3 = [
+ORDER_COMPACT = [
     "ties", "power1", "compact", "block", "eco1", "power1_signoff", "compact_signoff",
     "views", "compact_views", "pair", "compact_pair", "pair_signoff", "compact_pair_signoff",
     "xcheck", "formal", "power_sources", "floorplan", "floorplan_self", "scan_shift", "clock_slew", "vote_loop",
@@ -199,11 +206,65 @@ ORDER_1_3 = [
     "compact_pair_antenna",
 ]
 steps_by_name = {step[0]: step for step in STEPS_1_2 + STEPS_COMPACT}
-if sorted(ORDER_1_3) != sorted(steps_by_name):
-    sys.exit("signoff_steps: the order of release 1.3 does not list every step of 1.2 and the derivative once")
-STEPS_1_3 = [steps_by_name[name] for name in ORDER_1_3]
+if sorted(ORDER_COMPACT) != sorted(steps_by_name):
+    sys.exit("signoff_steps: the order of the compact set does not list every step of 1.2 and the derivative once")
+STEPS_COMPACT_SET = [steps_by_name[name] for name in ORDER_COMPACT]
 
-STEP_SETS = {"1.3": STEPS_1_3, "1.2": STEPS_1_2, "1.1": STEPS_1_1}
+# Release 1.4
+# The repaired RTL through the flow of 1.2, its sign-off, views, pair and
+# own checks. Its [frozen] table starts from the final database of 1.2, so
+# release 1.2 is built and signed off again beside it, from the block flow
+# through ECO 1. The repair flow has a base of its own and starts at once.
+# The 1.2 flow, which the sign-off of 1.4 waits for, takes the cores that
+# the tie cells leave, and the block flow those of the first flow to end.
+views_fix1 = os.path.join(build, "selenga_cfe_views_1.4")
+VIEWS_FIX1 = ["BLOCK_RESULTS=" + fix1, "VIEWS_RESULTS=" + views_fix1,
+              "VIEWS_SCRATCH=" + os.path.join(build, "views_scratch_1.4")]
+PAIR_FIX1 = ["BLOCK_VIEWS=" + views_fix1,
+             "RESULTS_DIR=" + os.path.join(build, "selenga_cfe_pair_1.4"),
+             "SCRATCH_DIR=" + os.path.join(build, "pair_scratch_1.4"),
+             "DESIGN_JSON=" + os.path.join(PROJECT, "designs", "selenga_cfe_pair_fix1.json")]
+PAIR_VARS_FIX1 = ["-D", "release=1.4", "-D", "results=build/selenga_cfe_pair_1.4",
+                  "-D", "block_views=build/selenga_cfe_views_1.4",
+                  "-D", "block_report=build/signoff/selenga_cfe_fix1/report.json",
+                  "-D", "pair_design=designs/selenga_cfe_pair_fix1.json"]
+SCAN_FIX1 = ["--results", fix1_base, "--netlist", os.path.join(fix1, "7_final.v")]
+
+STEPS_FIX1 = [
+    # name                  needs                              cores  command
+    ("fix1_rtl",            [],                                1,     make + ["fix1-rtl"]),
+    ("ties",                [],                                8,     make + ["-C", "flow", "ties"]),
+    ("fix1",                ["fix1_rtl"],                      7,     make + ["fix1"]),
+    ("power1",              ["ties"],                          7,     make + ["power1"]),
+    ("block",               ["ties"],                          7,     make + ["-C", "flow", "all"]),
+    ("eco1",                ["block"],                         4,     make + ["eco1"]),
+    ("fix1_signoff",        ["fix1", "power1"],                5,     signoff_run("selenga_cfe_fix1")),
+    ("power1_signoff",      ["eco1", "power1"],                5,     signoff_run("selenga_cfe_power1")),
+    ("fix1_views",          ["fix1"],                          3,     make + ["views-1.4"]),
+    ("fix1_pair",           ["fix1_views"],                    3,     pair_make("all", PAIR_FIX1)),
+    ("fix1_pair_signoff",   ["fix1_pair", "fix1_signoff"],     5,     signoff_run("selenga_cfe_pair", *PAIR_VARS_FIX1,
+                                                                                  out="selenga_cfe_pair-1.4")),
+    ("fix1_formal",         ["fix1_rtl"],                      1,     make + ["formal", "formal-selftest", "formal-fix1",
+                                                                             "formal-fix1-selftest"]),
+    ("fix1_xcheck",         ["fix1_rtl"],                      1,     make + ["xcheck-fix1", "xcheck-fix1-selftest"]),
+    ("fix1_activation",     ["fix1_rtl"],                      1,     make + ["activation-probe", "activation-probe-selftest"]),
+    ("fix1_sources",        ["fix1"],                          1,     sources_check(os.path.join(fix1, "7_final.odb"))),
+    ("fix1_floorplan",      ["fix1"],                          1,     make + ["-C", "flow/fix1", "check-floorplan", "ROUTED=1"]),
+    ("fix1_floorplan_self", ["fix1"],                          1,     make + ["-C", "flow/fix1", "check-floorplan-selftest", "ROUTED=1"]),
+    ("fix1_scan_shift",     ["fix1"],                          1,     ["python3", "tests/scan/scan_shift.py", *SCAN_FIX1,
+                                                                       "--out", os.path.join(build, "checks", "scan_fix1")]),
+    ("fix1_scan_self",      ["fix1"],                          1,     ["python3", "tests/scan/scan_shift_selftest.py", *SCAN_FIX1,
+                                                                       "--out", os.path.join(build, "checks", "scan_selftest_fix1")]),
+    ("fix1_clock_slew",     ["fix1"],                          1,     make + ["-C", "flow/fix1", "clock-slew", "clock-slew-selftest"]),
+    ("fix1_vote_loop",      ["fix1"],                          1,     make + ["-C", "flow/fix1", "vote-loop"]),
+    ("fix1_liberty_self",   ["fix1_views"],                    3,     make + ["-C", "flow/views", "check-liberty-selftest", *VIEWS_FIX1]),
+    ("fix1_pair_self",      ["fix1_pair"],                     3,     pair_make("selftest", PAIR_FIX1)),
+    ("fix1_flat_timing",    ["fix1_pair"],                     1,     pair_make("flat-timing", PAIR_FIX1)),
+    ("fix1_antenna",        ["fix1"],                          2,     make + ["antenna-probe-fix1"]),
+    ("fix1_pair_antenna",   ["fix1_pair"],                     2,     make + ["antenna-probe-pair-fix1"]),
+]
+
+STEP_SETS = {"1.4": STEPS_FIX1, "compact": STEPS_COMPACT_SET, "1.2": STEPS_1_2, "1.1": STEPS_1_1}
 
 # A need must be an earlier step of its set, so that no step can wait forever
 for release, steps in STEP_SETS.items():
@@ -217,8 +278,14 @@ for release, steps in STEP_SETS.items():
 # whose hold, parasitics and port buffers the command cannot judge through the
 # block models, that is accepted only while every pending row of the pair is a
 # 'tool:' row. Rows narrowed to one release of the pair (selenga_cfe_pair-1.1)
-# count for every release. Any other OPEN verdict fails the step.
-OPEN_ACCEPTED = {"pair_signoff": "selenga_cfe_pair", "compact_pair_signoff": "selenga_cfe_pair"}
+# count for every release. The releases that keep the frozen RTL fail run
+# test=apply on its two faults, which release 1.4 repairs, so their runs are
+# accepted OPEN while every other row of theirs is a 'tool:' row. Any other
+# OPEN verdict fails the step, and the runs of release 1.4 must pass.
+OPEN_ACCEPTED = {"pair_signoff": "selenga_cfe_pair", "compact_pair_signoff": "selenga_cfe_pair",
+                 "fix1_pair_signoff": "selenga_cfe_pair", "power1_signoff": "selenga_cfe_power1",
+                 "eco1_signoff": "selenga_cfe_eco1", "block_signoff": "selenga_cfe"}
+FROZEN_RTL_ITEMS = ["bench:run/test=apply", "gatesim:*/test=apply", "mutants:run"]
 
 
 def pending_rows(path, design):
@@ -246,10 +313,15 @@ def open_accepted(step, path):
     rows = pending_rows(path, design)
     if not rows:
         return False, f"no pending row names {design}"
-    others = [item for item, reason in rows if not reason.startswith("tool:")]
+    frozen = set()
+    if design != "selenga_cfe_pair":
+        frozen = {f"{design}:{item}" for item in FROZEN_RTL_ITEMS}
+    others = [item for item, reason in rows if not reason.startswith("tool:") and item not in frozen]
     if others:
         return False, f"pending rows of {design} without 'tool:': {', '.join(others)}"
-    return True, f"{len(rows)} pending rows of {design}, all 'tool:'"
+    kept = len([item for item, _ in rows if item in frozen])
+    return True, f"{len(rows)} pending rows of {design}, " + (f"{kept} of the frozen RTL, the rest 'tool:'" if kept
+                                                               else "all 'tool:'")
 
 
 if args.selftest:
@@ -261,25 +333,26 @@ if args.selftest:
         print(f"signoff_steps selftest: signoff/pending for {step}: {'accepted' if accepted else 'refused'} ({note})")
         good = good and accepted
     bad_cases = {
-        "a row without tool:": "selenga_cfe_pair:size                the pair plans no cell count\n",
-        "no row of the pair": "lock_cells  the locked limits plan 64000 cells\n",
-        "a row with no reason": "selenga_cfe_pair:size\n",
-        "a row of one release without tool:": "selenga_cfe_pair-compact:size  the pair plans no cell count\n",
+        "a row without tool:": "{design}:size                the design plans no cell count\n",
+        "no row of the design": "lock_cells  the locked limits plan 64000 cells\n",
+        "a row with no reason": "{design}:size\n",
+        "a row of one release without tool:": "{design}-compact:size  the design plans no cell count\n",
+        "a row of another bench run": "{design}:bench:run/test=workload  the workload fails\n",
     }
     caught = 0
     for label, extra in bad_cases.items():
-        with tempfile.NamedTemporaryFile("w", suffix=".pending", delete=False) as handle:
-            if label != "no row of the pair":
-                handle.write(open(pending).read())
-            handle.write(extra)
-        for step in OPEN_ACCEPTED:
+        for step, design in OPEN_ACCEPTED.items():
+            with tempfile.NamedTemporaryFile("w", suffix=".pending", delete=False) as handle:
+                if label != "no row of the design":
+                    handle.write(open(pending).read())
+                handle.write(extra.format(design=design))
             try:
                 accepted, why = open_accepted(step, handle.name)
             except ValueError as error:
                 accepted, why = False, str(error)
+            os.unlink(handle.name)
             print(f"signoff_steps selftest: {label}, {step}: {'accepted, NOT caught' if accepted else 'refused'} ({why})")
             caught += not accepted
-        os.unlink(handle.name)
     # The block's runs of every release must never end OPEN
     block_runs = sorted({name for steps in STEP_SETS.values() for name, _, _, command in steps
                          if command[0] == "signoff" and name not in OPEN_ACCEPTED})
@@ -295,7 +368,7 @@ if args.selftest:
 STEPS = STEP_SETS[args.release]
 WIDTH = max(16, *(len(step[0]) for step in STEPS))
 if args.out is None:
-    args.out = os.path.join(build, "signoff_steps" + ("" if args.release == "1.3" else "_" + args.release))
+    args.out = os.path.join(build, "signoff_steps" + ("" if args.release == "1.4" else "_" + args.release))
 
 if args.list:
     print(f"release {args.release}")

@@ -49,7 +49,7 @@ $(R)/logs:
 
 # Start from the tie cells of the block flow
 $(B)/6_3_ties.odb:
-	$(MAKE) -C $(FLOW_DIR) ties
+	$(MAKE) -C $(FLOW_DIR) ties RESULTS_DIR=$(B)
 
 $(TIES): $(B)/6_3_ties.odb | $(R)/logs
 	cp $< $@

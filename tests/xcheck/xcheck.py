@@ -33,6 +33,7 @@ def run(command, log, timeout):
 
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--design", default="designs/selenga_cfe.json", help="design file that lists the RTL")
 parser.add_argument("--out", default=os.path.join(PROJECT, "build", "checks", "xcheck"))
 parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                     help="simulate COPY in place of the RTL file RTL")
@@ -51,7 +52,7 @@ sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g
 sram_models = [os.path.join(sram_dir, f"{name}.v") for name in MACROS]
 sram_models.append(os.path.join(sram_dir, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"))
 
-with open(os.path.join(PROJECT, "designs", "selenga_cfe.json")) as design_file:
+with open(os.path.join(PROJECT, args.design)) as design_file:
     design = json.load(design_file)
 rtl = [os.path.join(PROJECT, name) for name in design["files"]]
 
