@@ -358,8 +358,8 @@ fault of the derivative as routed in run 35, whose sign-off fails only on the ch
 Case   Severity  Failing case                            Fix                               Covered by
 =====  ========  ======================================  ================================  ======================
 D1     Serious   Seven nets of the tree of 1.2 have      ``CLOCK_BAND_SPLIT`` = 1 gives    the clock reports of
-                 sinks above and below one SRAM within   each band between the SRAM rows  each stage; run 41
-                 its width. The global route's overflow  a subtree of its own, and no     routed the split tree
+                 sinks above and below one SRAM within   each band between the SRAM rows   each stage; run 41
+                 its width. The global route's overflow  a subtree of its own, and no      routed the split tree
                  iterations over the rows, where         tree net spans a row (run 41).    at 0.570 ns of skew
                  TopMetal1 is the only vertical layer,   Not set for the derivative,
                  lengthen them: skew 0.755 ns (run 37)   whose own chain order routes the
@@ -369,12 +369,44 @@ D1     Serious   Seven nets of the tree of 1.2 have      ``CLOCK_BAND_SPLIT`` = 
 D2     Minor     ``GRT_REGION_ADJUSTMENTS`` takes        None yet. Run 35 was routed with  the probes of run 38;
                  capacity away in the margin strips,     it, and dropping it changes the   the derivative's
                  where it was meant to leave more, and   derivative.                       sign-off (DRC, routing)
-                 on 111 Metal3 gcell edges it underflows
-                 from 0 to 65,533 tracks (GRT-0113).
+                 on 111 Metal3 gcell edges it
+                 underflows from 0 to 65,533 tracks
+                 (GRT-0113).
 D3     Serious   The routed stage holds every net that   None yet. Runs 35 and 40 met no   the routed stage, which
                  an antenna diode joined after global    such repair.                      stops on the error
                  routing. When its hold or setup repair
                  picks such a net, OpenROAD stops
                  instead of passing it by: RSZ-3009
                  (run 37) and ODB-0372 (run 41).
+=====  ========  ======================================  ================================  ======================
+
+9 Faults of the RTL of Releases 1.0 to 1.2
+==========================================
+
+Two faults of the frozen RTL were found after release 1.2, and release 1.4 repairs both
+(specification, sections 8.2 and 15). Run ``test=apply`` of the testbench checks each, fails on
+the frozen RTL, and passes on the repaired RTL. The table also lists the weakness of the
+testbench that the repair brings.
+
+=====  ========  ======================================  ================================  ======================
+Case   Severity  Failing case                            Fix                               Covered by
+=====  ========  ======================================  ================================  ======================
+E1     Serious   Two activations with no result between  An activation pulse, delayed 22   ``check_record_after_
+                 them leave the record of complete       cycles to the vote entry and      two_activations`` in
+                 lines uncleared, since the vote told    held to the next result, clears   run ``test=apply``; the
+                 generations apart by the generation     the record. The model counts      model test
+                 bit, which is the same again. Lines     activations.                      ``test_two_activations_
+                 decided under another configuration                                       without_result_clear_
+                 vote (specification, section 5.3).                                        record``
+E2     Minor     HOLD_LOW read in the transfer right     HOLD_LOW and HOLD_HIGH read the   ``check_hold_after_
+                 after an APPLY returns the old holding  staging set while the copy is     apply`` in run
+                 register, since the copy loads one      under way.                        ``test=apply``
+                 edge after the read data is taken
+                 (interface, section 4).
+W1     Minor     The testbench cannot see a delay of     None in the testbench, which is   ``make activation-probe``
+                 the activation pulse one cycle short    locked. A probe in a copy of the  on every testbench run,
+                 or long: the record differs only when   vote counts pulses that miss the  with 21 and 23 cycles
+                 an old result meets the pulse or a new  first result of their             caught by
+                 one comes before it, and no run shows   generation.                       ``activation-probe-
+                 that at the outputs.                                                      selftest``
 =====  ========  ======================================  ================================  ======================

@@ -470,6 +470,12 @@ each unit takes its fields from the bank that the sample's bit selects, so that 
 group is computed with one configuration. A bank is rewritten only at the activation after next,
 at least 64 cycles later, when no sample of its generation remains in the pipeline.
 
+The record of complete lines (section 5.3) is cleared by an activation pulse, not by the
+generation bit, which is the same again after two activations with no result between them. The
+pulse is delayed 22 cycles from the slot stage (cycle 2 of section 7) to the vote entry (cycle
+24), where it meets the first sample of the new generation. A pulse that meets no result is held
+until the next result enters the vote.
+
 8.3 Reload after a core reset
 -----------------------------
 
@@ -858,8 +864,8 @@ between ``clk_cf`` and ``hclk`` are bounded by maximum delays of at most 10 ns.
 14 Compact Derivative
 =====================
 
-Release 1.3 is a derivative of the block at 60% utilization, hardened as the level
-``selenga_cfe_compact`` for a shorter row. It keeps what the chip's logic and the testbench see:
+The compact derivative, planned as release 1.3 and not released, is the block at 60%
+utilization, hardened as the level ``selenga_cfe_compact`` for a shorter row. It keeps what the chip's logic and the testbench see:
 the RTL frozen at commit d291d5e with ``CANDIDATES`` = 9, the synthesized netlist of the block
 flow, the ports with their edges and order, the twin rule of the pass-through, the pin layers,
 the macro arrangement of section 11.2, the clock plan and repairs of release 1.2 (section 12.2)
@@ -1131,8 +1137,9 @@ Setting                        Value                Reason
 Release 1.1 is release 1.0 with ECO 1, built by ``make eco1`` from the routed database of 1.0.
 Release 1.2 rebuilds the clock structure and the repairs after it from the placed tie cells of
 the block flow, on the same synthesized netlist, outline, pins and macro placement
-(section 12.2). Release 1.3 is the compact derivative of section 14, built from the same
-netlist on a smaller outline. The table lists the releases.
+(section 12.2). The compact derivative of section 14, planned as release 1.3, is built from the
+same netlist on a smaller outline and is not released. Release 1.4 repairs two faults of the RTL
+of releases 1.0 to 1.2 and is laid out anew by the flow of 1.2. The table lists the releases.
 
 =======  ==========  ==================================================================
 Release  Commit      Content
@@ -1148,16 +1155,29 @@ Release  Commit      Content
                      of section 12.2, with tie cells of their own for the
                      Metal3-gated BIST address pins. Same ports, pins, pin order,
                      outline and logic as 1.1.
-1.3      pending     Compact derivative ``selenga_cfe_compact`` at 60% utilization:
+1.3      none        Compact derivative ``selenga_cfe_compact`` at 60% utilization:
                      die of 1,646.88 x 2,056.32 um, margins of 64.32 um, side halos of
                      10 um, new bands, pin offsets and grid, with the netlist, ports,
-                     pin order and clock plan of 1.2. The release commit is given
-                     under Status in the README once the release is signed off.
+                     pin order and clock plan of 1.2. Not released.
+1.4      pending     RTL repair: the record of complete lines is cleared at every
+                     activation (section 8.2), and HOLD_LOW and HOLD_HIGH read the
+                     applied set in the transfer that follows the APPLY. Laid out
+                     anew by the flow of 1.2 on the same outline, ports, pins and pin
+                     order. The release commit is given under Status in the README.
 =======  ==========  ==================================================================
+
+Releases 1.0 to 1.2 keep both faults. With them, two activations with no result between them
+leave the record of complete lines uncleared, so lines decided under an earlier configuration
+can vote, and a read of HOLD_LOW in the transfer right after an APPLY returns the old holding
+register.
 
 An ECO starts from the final database of the release before it, which ``make`` rebuilds from
 that release's RTL, constraints and flow stages, and is signed off in a configuration of its own
 with the block's locked limits and a [frozen] table against that database. Release 1.2 is built
 by ``make power1`` into ``build/selenga_cfe_power1`` and signed off in
 ``signoff/selenga_cfe_power1.toml``, whose [frozen] table holds the ports, pins, pin order,
-outline and logic of the final database of 1.1.
+outline and logic of the final database of 1.1. Release 1.4 applies ``eco/fix1_rtl.patch`` to a
+copy of the RTL in ``build/selenga_cfe_fix1_rtl``, is built by ``make fix1`` through the block
+flow to its tie cells (``build/selenga_cfe_fix1_base``) and the stages of 1.2 into
+``build/selenga_cfe_fix1``, and is signed off in ``signoff/selenga_cfe_fix1.toml``, whose
+[frozen] table holds the ports, pins, pin order and outline of the final database of 1.2.

@@ -18,7 +18,12 @@ RTL_LIST         := $(FIX1_RTL_DIR)/rtl_files.txt
 # the stages of release 1.2 with their own settings
 BASE_MAKE   = $(MAKE) -C $(FLOW_DIR) RESULTS_DIR=$(FIX1_BASE_DIR) RTL_FILES_LIST=$(RTL_LIST) \
               CLOCK_GATE_FILE=$(FIX1_RTL_DIR)/rtl/cfe_clock_gate.sv
-POWER1_MAKE = $(MAKE) -C $(FLOW_DIR)/power1 BASE_RESULTS_DIR=$(FIX1_BASE_DIR) POWER1_RESULTS_DIR=$(FIX1_RESULTS_DIR)
+POWER1_MAKE = $(MAKE) -C $(FLOW_DIR)/power1 BASE_RESULTS_DIR=$(FIX1_BASE_DIR) POWER1_RESULTS_DIR=$(FIX1_RESULTS_DIR) \
+              ECO_INPUT_HOLD_EXTRA=$(ECO_INPUT_HOLD_EXTRA)
+
+# Routed hold repair of the bm_in inputs to 0.10 ns beyond the others, for
+# the pair's flat timing (flow/power1/config.mk)
+ECO_INPUT_HOLD_EXTRA := 0.10
 
 .PHONY: rtl synth ties all place cts global_route detail_route balance final gds vote-loop \
         clock-slew clock-slew-selftest ci-place check-floorplan check-floorplan-selftest

@@ -21,8 +21,11 @@ read_slang --top $top --blackboxed-module $block --compat=vcs --ignore-assertion
   {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# The block is instantiated with its default parameters, as it is hardened
+# The block is instantiated with its default parameters, as it is hardened.
+# The black box also carries the block's local parameters, which release
+# 1.4 adds (ACTIVATION_DELAY), and a name that the RTL lacks unsets nothing.
 setparam -unset CANDIDATES t:$block
+setparam -unset ACTIVATION_DELAY t:$block
 
 # Port buffers
 # Every port that switches gets one buffer between the pin and the block.

@@ -139,6 +139,18 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Pass-through inputs
+# The pair's flat timing references the port budgets to the mean clock
+# arrival of both copies, so the bm_in inputs of the west copy can read
+# less hold than in the block's own sign-off. Their minimum input delay is
+# lowered for one more hold repair, and restored.
+if {$::env(ECO_INPUT_HOLD_EXTRA) > 0} {
+  set reference [at_mean_arrival clk_cf]
+  set_input_delay {*}$reference -min [expr {-$::env(ECO_INPUT_HOLD_EXTRA)}] [get_ports bm_in_*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_input_delay {*}$reference -min 0.0 [get_ports bm_in_*]
+}
 unset_dont_touch $held_cells
 unset_dont_touch $held_nets
 

@@ -68,6 +68,12 @@ export CLOCK_PAD_DELAY          = 0.16
 # up to 0.06 ns, and a margin of 0.05 ns left -0.010 ns at fast (run 21)
 export ECO_HOLD_MARGIN          = 0.10
 
+# Extra hold target of the bm_in inputs in the routed repair, in ns. The
+# pair of release 1.4 read -0.012 ns of flat hold at fast at a bm_in input
+# of its west copy, where the block's own sign-off read +0.048 ns (run 45),
+# so release 1.4 sets 0.10. Release 1.2 keeps 0.
+export ECO_INPUT_HOLD_EXTRA    ?= 0
+
 # The pair's flat timing read the vote loop inside a block 0.27 ns worse
 # than the block's own sign-off in run 16, so setup is repaired on the
 # extracted block to 0.35 ns
