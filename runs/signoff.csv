@@ -50,6 +50,23 @@ selenga_cfe_eco1,setup_slack_ns,0.387926
 selenga_cfe_eco1,synth_cells,41794
 selenga_cfe_eco1,timed_endpoints,33004
 selenga_cfe_eco1,wire_length_um,3.04234e+06
+selenga_cfe_fix1,bench_cycles,6939
+selenga_cfe_fix1,bench_results_first_ns,21040
+selenga_cfe_fix1,bench_results_last_ns,64550
+selenga_cfe_fix1,bench_results_per_cycle,1
+selenga_cfe_fix1,cell_area_um2,763064
+selenga_cfe_fix1,core_area_um2,3.7916e+06
+selenga_cfe_fix1,die_area_um2,3.87545e+06
+selenga_cfe_fix1,excepted_endpoints,5650
+selenga_cfe_fix1,exceptions,24
+selenga_cfe_fix1,hold_slack_ns,0.053967
+selenga_cfe_fix1,max_delays_ns,10
+selenga_cfe_fix1,period_ns,10
+selenga_cfe_fix1,power_mw,53.9843
+selenga_cfe_fix1,setup_slack_ns,0.289927
+selenga_cfe_fix1,synth_cells,41940
+selenga_cfe_fix1,timed_endpoints,32078
+selenga_cfe_fix1,wire_length_um,2.94361e+06
 selenga_cfe_pair-1.1,bench_cycles,8539
 selenga_cfe_pair-1.1,cell_area_um2,7301.15
 selenga_cfe_pair-1.1,core_area_um2,8.04853e+06
