@@ -95,6 +95,20 @@ selenga_cfe_pair-1.2,setup_slack_ns,1.22082
 selenga_cfe_pair-1.2,synth_cells,350
 selenga_cfe_pair-1.2,timed_endpoints,1450
 selenga_cfe_pair-1.2,wire_length_um,46229.6
+selenga_cfe_pair-1.4,bench_cycles,8539
+selenga_cfe_pair-1.4,cell_area_um2,7301.15
+selenga_cfe_pair-1.4,core_area_um2,8.04853e+06
+selenga_cfe_pair-1.4,die_area_um2,8.08384e+06
+selenga_cfe_pair-1.4,excepted_endpoints,16
+selenga_cfe_pair-1.4,exceptions,8
+selenga_cfe_pair-1.4,hold_slack_ns,-1.60151
+selenga_cfe_pair-1.4,max_delays_ns,10
+selenga_cfe_pair-1.4,period_ns,10
+selenga_cfe_pair-1.4,power_mw,108.193
+selenga_cfe_pair-1.4,setup_slack_ns,1.01077
+selenga_cfe_pair-1.4,synth_cells,350
+selenga_cfe_pair-1.4,timed_endpoints,1450
+selenga_cfe_pair-1.4,wire_length_um,46229.6
 selenga_cfe_pair-compact,bench_cycles,8539
 selenga_cfe_pair-compact,cell_area_um2,7301.15
 selenga_cfe_pair-compact,core_area_um2,7.05122e+06
