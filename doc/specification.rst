@@ -1180,4 +1180,8 @@ outline and logic of the final database of 1.1. Release 1.4 applies ``eco/fix1_r
 copy of the RTL in ``build/selenga_cfe_fix1_rtl``, is built by ``make fix1`` through the block
 flow to its tie cells (``build/selenga_cfe_fix1_base``) and the stages of 1.2 into
 ``build/selenga_cfe_fix1``, and is signed off in ``signoff/selenga_cfe_fix1.toml``, whose
-[frozen] table holds the ports, pins, pin order and outline of the final database of 1.2.
+[frozen] table holds the ports, pins, pin order and outline of the final database of 1.2. Its one
+setting of its own, ``ECO_INPUT_HOLD_EXTRA`` = 0.10, repairs the hold of the ``bm_in`` inputs in
+the routed stage with their minimum input delay lowered by 0.10 ns. The pair's flat timing
+references the port budgets to the mean clock arrival of both copies and read 0.06 ns less hold
+at those inputs than the block's own sign-off (run 45).

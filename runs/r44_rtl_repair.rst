@@ -38,3 +38,43 @@ generated cases unchanged.
 The activation probe counts, in every testbench run, pulses that meet an older result or come
 after the first result of their generation: 112 pulses, 0 late, 0 early. With 21 cycles it
 counts 4 late and 4 early, with 23 cycles 3 and 3. The testbench alone passes with both.
+
+Run 45: first layout of the repaired RTL
+========================================
+
+``make fix1`` from the synthesized netlist of the repaired RTL (41,946 cells, 146 more than 1.2,
+of them 64 logic cells) through the stages of 1.2. The routed block met every sign-off check
+that ran, with hold +0.048 ns at fast at ``bm_in_data[54]``. The pair of two such blocks then
+failed its flat timing at fast:
+
+::
+
+    FAIL: hold func at fast: endpoint u_west/u_passthrough.stage1_data[54]$_DFFE_PN0P_/D slack -0.012 ns
+    FAIL: hold shift at fast: endpoint u_west/u_passthrough.stage1_data[54]$_DFFE_PN0P_/D slack -0.006 ns
+
+The path is ``bm_in_data[54]``, its port buffer and the stage register, with no delay cell. The
+pair references its port budgets to the mean clock arrival of both copies, and the register's
+clock arrives 0.09 ns after the block's own reference at fast, so the west copy loses about
+0.06 ns against the block's sign-off. The routed repair had passed these inputs, since its hold
+margin of 0.10 ns is read on the block's own reference. The sign-off run was stopped once the
+pair's miss was seen.
+
+Run 46: routed repair of the bm_in inputs
+=========================================
+
+``ECO_INPUT_HOLD_EXTRA`` = 0.10 (release 1.4 only) lowers the minimum input delay of ``bm_in`` by
+0.10 ns for one more hold repair in the routed stage, then restores it. The stage was rebuilt
+from the detailed route of run 45: the repair found 33 endpoints and inserted 30 buffers, after
+the 78 of the general repair.
+
+=======================================  =====================  =====================
+Figure                                   Run 45                 Run 46
+=======================================  =====================  =====================
+Routed hold buffers                      78                     78 + 30
+Cells, final                             43,260                 43,291
+Setup / hold, flow, slow / fast          +0.010 / +0.030 ns     +0.010 / +0.020 ns
+clk_cf insertion / skew, slow            1.955 / 0.462 ns       1.976 / 0.456 ns
+Pair flat hold, bm_in, fast              -0.012 ns              +0.169 ns
+Pair flat hold, every endpoint, fast     -0.012 ns              +0.041 ns (iq)
+Pair flat setup, every endpoint, slow    +0.008 ns              +0.010 ns
+=======================================  =====================  =====================

@@ -9,113 +9,106 @@ causal neighbors, and returns one 32-bit result per cycle. It also carries the c
 B-mode bus from its west edge to its east edge in exactly two cycles, so that four instances
 abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
-![Routed selenga_cfe, 1761.60 x 2199.96 um](runs/selenga_cfe_small.png)
-
-## Release 1.3 in progress: compact derivative
-
-Release 1.3 is a derivative of the same block at 60% utilization, `selenga_cfe_compact`: die
-1,646.88 x 2,056.32 um (3,386,512 um2, 12.6% smaller, a row of four 6,588 um wide instead of
-7,046), on the frozen RTL (commit d291d5e, `CANDIDATES` = 9), the synthesized netlist, the ports,
-pin order, pin sides and layers, the twin rule, the macro arrangement and the clock plan and
-repairs of 1.2 (Selenga-CFE Specification, section 14). It is **not released and not signed
-off**: this README's figures of the derivative come from run 35, built in the working tree with
-the block flow of commit 5e13c1f, and run 40 rebuilt it with the chain-list scripts of run record
-37 (before the band split of the tree was written) to an equal GDS, record for record apart from
-the header dates. No `make signoff` of release 1.3
-has been run. Release 1.2 stays the signed-off macro (below).
-
-![Routed selenga_cfe_compact, 1646.88 x 2056.32 um](runs/selenga_cfe_compact.png)
-
-The derivative is routed to GDS (run 35) with the settings of section 14.9 of the specification.
-The table compares it with release 1.2 (flow figures of the final database unless a row names the
-sign-off; release 1.2 from runs 25 and 26).
-
-| Figure | Release 1.2 | Derivative (run 35) |
-|---|---|---|
-| Die, utilization at floorplan | 1,761.60 x 2,199.96 um, 52.36% | 1,646.88 x 2,056.32 um, 60.01% |
-| Cells, cell area, placed density over the rows | 43,169, 757,996 um2, 40.1% | 41,990, 738,448 um2, 47.4% |
-| Global-route overflow | 0 | 0 |
-| Setup WNS / TNS, slow; hold, fast (flow) | +0.220 ns / 0; +0.100 ns | +0.440 ns / 0; +0.100 ns |
-| Setup / hold, sign-off | +0.568 / +0.110 ns | +0.636 / +0.106 ns |
-| clk_cf insertion / skew, slow | 1.937 / 0.446 ns | 1.896 / 0.455 ns |
-| clk_cf insertion / skew, typical | 1.261 / 0.322 ns | 1.241 / 0.325 ns |
-| clk_cf insertion / skew, fast | 0.854 / 0.240 ns | 0.855 / 0.253 ns |
-| Gate copies, load-fit copies, leaf, padding | 1,187 + 99, 39, 2 | 1,223 + 89, 40, 9 |
-| Clock slew at clock pins, typical (slow, fast reported) | 140.7 ps (218.5, 92.8) | 136.9 ps (213.0, 88.6) |
-| SRAM input hold, 332 pins, slow / fast | +0.290 / +0.100 ns | +0.310 / +0.100 ns |
-| Vote loop, after recovery / final | +0.415 / +0.320 ns | +0.451 / +0.441 ns |
-| Stage registers from their pins (limit 110 um) | n/a | 89.6 um at most (mean 49.6) |
-| Wire length | 2.969 m | 2.779 m |
-| Liberty against the routed block, slow / typ / fast | 57.0 / 45.1 / 36.3 ps | 59.5 / 44.2 / 38.1 ps |
-| Power, clock network / all, workload of 1.1 | 7.544 / 53.487 mW | 7.625 / 51.994 mW (goals 9.6 / 56.0) |
-| Static IR drop | 0.121% | 0.072% |
-| Antenna probe, block / pair | no marker / no marker | no marker / no marker |
-| Pair: bits joined by abutment, twins, TM2.bR closest | 137, 137, 13.16 um | 137, 137, 13.16 um |
-| Pair flat timing, every endpoint: setup slow / hold fast | +0.222 / +0.100 ns | +0.440 / +0.095 ns |
-| Clock-pin slew at register clock pins, typical, sign-off | 135.3 ps | 132.1 ps |
-| Whole sign-off of the block | SIGNOFF PASS (run 26) | SIGNOFF FAIL, 29 passed, failed only [frozen] logic (run 35, with `--record`) |
-| Sign-off of the pair | SIGNOFF OPEN on its three `tool:` rows (run 26) | SIGNOFF FAIL on `levels` (the block's report of run 35 says FAIL) and OPEN on the same three `tool:` rows (run 39, with `--record`) |
-
-
-Done for 1.3 (each with its run record or test):
-
-- The findings of the review of 1.2 (design review, section 6): the `tool:` reasons and the
-  integration notes give the figures of the latest runs (27 and 31); each release's pair is
-  recorded under a name of its own (`selenga_cfe_pair-1.1`, `-1.2`, `-compact`), and the 1.1
-  pair's record check fails on the shared rows and passes 16 of 16 on its own (run 27); held
-  nets and cells are found as database objects under `HELD_NETS_STRICT`, and
-  `make -C flow/power1 held-nets-selftest` stops on a name that matches nothing.
-- The plan and its reviews (design review, section 7): K1 (the grid stage stops on a row segment
-  crossed by one supply net; `make -C flow/compact grid-selftest` removes the west margin's VSS
-  straps and sees it stop on 328 segments), K2 (the stage registers are spread over the margin
-  rows and held within 110 um of their pins by `make -C flow/compact check-stages`), and the
-  fresh review's cases F1 to F5.
-- The derivative's flow (`make compact`, `flow/compact/`), its sign-off configuration with its own
-  feed points (1,394 on VDD, 1,353 on VSS), its floorplan and scan check, `make views-compact`,
-  the pair and antenna targets, and `make signoff` with the steps of 1.2 and of the derivative
-  side by side (`make signoff-1.2` and `make signoff-1.1` repeat the earlier releases).
-- CI runs the derivative through placement with its checks and `signoff --early`: 16 of 16 steps
-  in 678 s on a clean clone of commit ec83139 with an empty HOME (634 s at commit 8be3477).
-- The stage scripts of 1.2 with every change for the derivative rebuild the final DEF and netlist
-  of release 1.2 byte for byte (run 36 for the stages of 1.2, run 43 from the synthesized netlist
-  with the scripts of commit 1a32baa).
-- The sign-off of the pair of two derivatives ran with `--record` (run 39) and ends SIGNOFF FAIL
-  on `levels` only, since the derivative's own report fails: its 14 figures are the rows
-  `selenga_cfe_pair-compact` of `runs/signoff.csv`, and its three `tool:` rows were tried again
-  and fail as on the pairs of 1.1 and 1.2 (hold at the pair inputs through the models -1.368 /
-  -0.887 / -0.612 ns at slow / typical / fast; flat timing +0.095 ns at fast, run 35).
-- Chains in the order of another layout's chain list (`SCAN_CHAIN_ORDER`, stitched before or
-  after global placement by `SCAN_ORDER_BEFORE_PLACE`) and a clock tree split at the SRAM rows
-  (`CLOCK_BAND_SPLIT`) are settings of the flow, off by default; the stitching stops on a chain
-  list that does not match the netlist, seen once on a list with one line removed (run record
-  37).
-
-Open for 1.3:
-
-- The derivative's [frozen] table keeps the logic of 1.2, and the check fails on 5,311 registers
-  whose scan input differs: the derivative stitches its nine chains by its own placement, so each
-  register follows another one in its chain than in 1.2 (pending row
-  `selenga_cfe_compact:frozen:logic`). Equivalence with the synthesized netlist and the RTL passes.
-  Four runs kept the chain order of 1.2 and none closed (run record 37): stitched after placement
-  the chains took 341 mm of wiring against 103 mm and the routed tree read 0.755 ns of skew
-  (run 37); stitched before placement the global route's overflow iterations over the SRAM rows
-  lengthened the tree to 0.971 ns of skew, 0.660 ns after 343 padding buffers (run 38); with the
-  tree split at the SRAM rows the clock held (0.570 ns routed, one padding buffer) but the vote
-  loop read -1.010 ns through a signal net lengthened over the rows (run 41); and stitched after
-  placement with the split tree, the global route ended with 93 congested gcells (run 42).
-- Three weaknesses found by those runs (design review, section 8): seven nets of the tree of 1.2
-  must cross an SRAM (D1); the region adjustments of the margin strips take Metal2 and Metal3
-  capacity away instead of leaving more, and underflow on 111 Metal3 gcell edges to 65,533 tracks
-  (D2, run 35 was routed so); and the routed stage's repairs stop on a held antenna-diode net
-  (D3, RSZ-3009 in run 37, ODB-0372 in run 41).
-- The derivative's sign-off ran once, with `--record` (run 35). Its whole run without `--record`
-  and its `--release` run have not been made, and the pair's sign-off ends FAIL on `levels`
-  until the derivative's own sign-off passes.
-- No `make signoff` of release 1.3 has been run from a clean checkout, and no release commit has
-  been cut. Until the [frozen] logic of the derivative is met, that run fails at its
-  `compact_signoff` step.
-
 ## Status
+
+Release 1.4 has no release commit yet. It repairs two faults of the RTL of releases 1.0 to 1.2
+(design review, section 9) and is laid out anew by the flow of release 1.2 on the same outline,
+ports, pins and pin order:
+
+- the vote cleared its record of complete lines only when the generation bit of a sample
+  differed from that of the previous result, so two activations with no result between them left
+  the record in place and lines decided under another configuration voted (Selenga-CFE
+  Specification, section 5.3). An activation pulse, delayed 22 cycles from the slot stage to the
+  vote entry and held to the next result when it meets none, now clears the record;
+- a read of HOLD_LOW in the transfer right after an APPLY returned the old holding register
+  (Selenga-CFE Interface, section 4). HOLD_LOW and HOLD_HIGH now read the staging set while the
+  copy into the holding register is under way.
+
+The frozen RTL in `rtl/` stays as released, so that releases 1.0 to 1.2 still build from it. The
+repair is `eco/fix1_rtl.patch`, which `make fix1-rtl` applies to a copy in
+`build/selenga_cfe_fix1_rtl/`. `make fix1` builds it through the block flow to the tie cells
+(`build/selenga_cfe_fix1_base/`) and the stages of 1.2 into `build/selenga_cfe_fix1/`, with one
+setting of its own: the routed hold repair takes the `bm_in` inputs to 0.10 ns beyond the others
+(`ECO_INPUT_HOLD_EXTRA`), since the first layout (run 45) read -0.012 ns of hold at fast at a
+`bm_in` input of the pair's west copy in flat timing. The reference model counts activations for
+the same rule.
+
+The whole sign-off run of release 1.4 with `--record` ends SIGNOFF PASS (run 46), and its pair's
+sign-off ends OPEN on its three `tool:` rows only (run 46). The `make signoff` run from a clean
+checkout (run 47) and the `--release` run (run 48) are under way. The figures below come from run 46
+(the working tree at commit 7cad053, sign-off and pair sign-off with `--record`) unless a row
+names another run. Run 47 rebuilt the same final DEF (de4b3064) and netlist (a5f8be91) byte for
+byte.
+
+![Routed selenga_cfe, release 1.4, 1761.60 x 2199.96 um](runs/selenga_cfe_fix1.png)
+
+| Figure | Release 1.2 (runs 25, 26) | Release 1.4 (run 46) |
+|---|---|---|
+| Synthesized cells (logic cells) | 41,800 (33,084) | 41,946 (33,148) |
+| Scan flops, chains | 5,731, 9 | 5,750, 9 |
+| Cells, cell area, utilization (routed) | 43,169, 757,996 um2, 55.8% | 43,291, 763,064 um2, 55.9% |
+| Setup WNS / TNS, slow; hold, fast (flow) | +0.220 ns / 0; +0.100 ns | +0.010 ns / 0; +0.020 ns |
+| Setup / hold, sign-off | +0.568 / +0.110 ns | +0.290 / +0.054 ns |
+| clk_cf insertion / skew, slow | 1.937 / 0.446 ns | 1.976 / 0.456 ns |
+| clk_cf insertion / skew, typical | 1.261 / 0.322 ns | 1.297 / 0.342 ns |
+| clk_cf insertion / skew, fast | 0.854 / 0.240 ns | 0.890 / 0.260 ns |
+| Padding buffers, routed hold buffers | 2, see run 26 | 41, 78 + 30 on `bm_in` |
+| Vote loop, after recovery / final, slow | +0.415 / +0.320 ns | +0.494 / +0.431 ns (run 45) |
+| Liberty against the routed block, slow / typ / fast | 57.0 / 45.1 / 36.3 ps | 65.7 / 51.0 / 38.1 ps |
+| Power, clock network / all, workload of 1.1 | 7.544 / 53.487 mW | 7.739 / 53.984 mW (targets 9.6 / 56.0) |
+| Static IR drop | 0.121% | 0.098% (1.17 mV) |
+| Pair flat timing: setup slow / hold fast | +0.222 / +0.100 ns | +0.010 / +0.041 ns |
+| Whole sign-off of the block | SIGNOFF PASS (run 26) | SIGNOFF PASS, 30 checks passed (run 46, with `--record`) |
+| Sign-off of the pair | OPEN on three `tool:` rows (run 26) | OPEN on the same three `tool:` rows only, 26 checks passed, levels passed (run 46, with `--record`) |
+
+The testbench's run `test=apply` with its two new checks passes on the repaired RTL and fails on
+the frozen RTL; the repaired RTL passes every function check of the sign-off (design, bench,
+coverage, mutants with the same three survivors as before, each proved equivalent by
+`tests/formal`, gate-level simulation, equivalence and RTL checks), and the four-state check and
+the activation probe (run record 44).
+
+## Open items and pending rows
+
+The pair's sign-off stays open on the rows of `signoff/pending` whose reasons start with `tool:`,
+where the command cannot judge the pair through the block models. Each pair is recorded under a
+name of its own (`selenga_cfe_pair-1.1`, `-1.2`, `-compact` and `-1.4`). The three rows were
+tried again on the pair of 1.4 (run 46) and fail as before:
+
+| Pending row | Reason |
+|---|---|
+| `selenga_cfe_pair:parasitics:*` | tool: 411 of 1,119 loaded nets have no parasitics at each corner (runs 27, 31, 39 and 46); they are the `bm_*` bits joined by abutment, whose pins touch with no wire at this level, so extraction has nothing to annotate; `flow/pair/check_abutment.py` holds all 137 bits joined with no added routing, and flat timing times the link |
+| `selenga_cfe_pair:slack:hold/*` | tool: the pair has no registers of its own, so the port budgets stay on the ideal clock at the port, while the blocks' registers see `clk_cf` later; against the block models, hold at the pair inputs reads -1.602, -1.039 and -0.719 ns at slow, typical and fast at `west_iq_i[11]` on the pair of 1.4 (run 46), -1.284, -0.851 and -0.597 ns on the pair of 1.2 (run 31, as run 26) and -1.833, -1.248 and -0.892 ns on the pair of 1.1 (run 27); flat timing against the blocks' registers passes every port hold, by +0.041 ns at fast on the pair of 1.4 (run 46) |
+| `selenga_cfe_pair:electrical:port_buffers` | tool: the 274 `bm_in` and `bm_out` ports without a buffer at this level (runs 27, 31, 39 and 46) are the blocks' own pins, joined by abutment; each meets a port buffer inside its block, which the block model does not show |
+
+The locked rows of run `test=apply` (bench, gate-level runs and the unmutated runs of the mutant
+check) stand for `selenga_cfe`, `selenga_cfe_eco1`, `selenga_cfe_power1` and
+`selenga_cfe_compact`, which keep the frozen RTL and fail that run on its two faults. The row
+`selenga_cfe_compact:frozen:logic` stays open with the derivative (section below). The row
+`lock_cells` is not a failure of the design: the locked limits plan 64,000 cells for the block,
+where the specification plans about 32,000, so the size check allows twice the planned netlist.
+
+Weaknesses that stay open:
+
+- The testbench cannot see an activation delay one cycle short or long (design review, case W1).
+  `make activation-probe` stands in: it probes a copy of the vote in every testbench run, and
+  its selftest catches 21 and 23 cycles.
+- Release 1.4 is built by the stage scripts of 1.2 with their settings, so it keeps their two
+  lapses: the CTS stage lost 52 escaped register names in the lookup of the cells that it holds
+  (STA-0349; 49 in 1.2), and the routed stage five escaped diode nets and six drivers (STA-0361,
+  STA-0349; one and one in 1.2), so those cells and nets were not held through the repairs
+  (run 46). The derivative's `HELD_NETS_STRICT` finds them as database objects, and is not set
+  for 1.4.
+- Pair flat setup at slow is +0.010 ns in release 1.4 (run 46), against +0.222 ns in 1.2, on a
+  CORDIC stage register of the west copy.
+
+## Releases 1.2, 1.1 and 1.0
+
+Since the testbench gained the two checks of run `test=apply`, the sign-off runs of releases 1.0
+to 1.2 and of the compact derivative, which keep the frozen RTL, fail that run (and its
+gate-level runs) on the two faults that release 1.4 repairs. Their rows of `signoff/pending` are
+the locked ones, and `make signoff` accepts their runs OPEN on those rows alone; run 47 signed
+off release 1.2 so, with every other check passing. The figures of this section are those of the
+releases as they were signed off.
 
 Release 1.2 is commit 4513916, built and signed off by `make signoff` from a clean checkout
 (run 26). It recovers clock power on the frozen RTL (commit d291d5e, `CANDIDATES` = 9) and the
@@ -216,21 +209,6 @@ their drivers in the same way (STA-0361, STA-0349), so those cells and nets were
 derivative finds them as database objects (design review, case R3). `make signoff-1.2` repeats
 the whole sign-off of 1.2 and was not run in this job.
 
-The pair's sign-off stays open on the rows of `signoff/pending` whose reasons start with `tool:`,
-where the command cannot judge the pair through the block models. Each pair is recorded under a
-name of its own (`selenga_cfe_pair-1.1`, `-1.2` and `-compact`), and the rows below give the
-figures of runs 27 (pair of 1.1) and 31 (pair of 1.2):
-
-| Pending row | Reason |
-|---|---|
-| `selenga_cfe_pair:parasitics:*` | tool: 411 of 1,119 loaded nets have no parasitics at each corner (runs 27 and 31); they are the `bm_*` bits joined by abutment, whose pins touch with no wire at this level, so extraction has nothing to annotate; `flow/pair/check_abutment.py` holds all 137 bits joined with no added routing, and flat timing times the link |
-| `selenga_cfe_pair:slack:hold/*` | tool: the pair has no registers of its own, so the port budgets stay on the ideal clock at the port, while the blocks' registers see `clk_cf` later; against the block models, hold at the pair inputs reads -1.284, -0.851 and -0.597 ns at slow, typical and fast on the pair of 1.2 (run 31, as run 26) and -1.833, -1.248 and -0.892 ns on the pair of 1.1 (run 27); flat timing against the blocks' registers passes every port hold |
-| `selenga_cfe_pair:electrical:port_buffers` | tool: the 274 `bm_in` and `bm_out` ports without a buffer at this level (runs 27 and 31) are the blocks' own pins, joined by abutment; each meets a port buffer inside its block, which the block model does not show |
-
-The row `lock_cells` is not a failure of the design: the locked limits plan 64,000 cells for the
-block, where the specification plans about 32,000, so the size check allows twice the planned
-netlist.
-
 The antenna finding of release 1.0 is closed. The flow's antenna check leaves out the ratio
 that each SRAM input's own wiring reaches inside the SRAM (72 to 82 on Metal2), so it passed
 nine address inputs on eight nets whose gates the kit's deck without its diode credit marks at
@@ -243,11 +221,117 @@ block or the pair of release 1.1 (Selenga-CFE Integration Notes, section 12.1).
 repository copies or wraps its checks. The antenna probe runs the kit's own deck with the three
 edits that the sign-off command's closing notes give, as an own check outside the sign-off.
 
+## Compact derivative (not released)
+
+The compact derivative, planned as release 1.3, is the same block at 60% utilization, `selenga_cfe_compact`: die
+1,646.88 x 2,056.32 um (3,386,512 um2, 12.6% smaller, a row of four 6,588 um wide instead of
+7,046), on the frozen RTL (commit d291d5e, `CANDIDATES` = 9), the synthesized netlist, the ports,
+pin order, pin sides and layers, the twin rule, the macro arrangement and the clock plan and
+repairs of 1.2 (Selenga-CFE Specification, section 14). It is **not released and not signed
+off**: this README's figures of the derivative come from run 35, built in the working tree with
+the block flow of commit 5e13c1f, and run 40 rebuilt it with the chain-list scripts of run record
+37 (before the band split of the tree was written) to an equal GDS, record for record apart from
+the header dates. Its work ended without a release, and `make signoff-compact` runs its steps
+beside those of release 1.2. It keeps the frozen RTL with the two faults that release 1.4
+repairs.
+
+![Routed selenga_cfe_compact, 1646.88 x 2056.32 um](runs/selenga_cfe_compact.png)
+
+The derivative is routed to GDS (run 35) with the settings of section 14.9 of the specification.
+The table compares it with release 1.2 (flow figures of the final database unless a row names the
+sign-off; release 1.2 from runs 25 and 26).
+
+| Figure | Release 1.2 | Derivative (run 35) |
+|---|---|---|
+| Die, utilization at floorplan | 1,761.60 x 2,199.96 um, 52.36% | 1,646.88 x 2,056.32 um, 60.01% |
+| Cells, cell area, placed density over the rows | 43,169, 757,996 um2, 40.1% | 41,990, 738,448 um2, 47.4% |
+| Global-route overflow | 0 | 0 |
+| Setup WNS / TNS, slow; hold, fast (flow) | +0.220 ns / 0; +0.100 ns | +0.440 ns / 0; +0.100 ns |
+| Setup / hold, sign-off | +0.568 / +0.110 ns | +0.636 / +0.106 ns |
+| clk_cf insertion / skew, slow | 1.937 / 0.446 ns | 1.896 / 0.455 ns |
+| clk_cf insertion / skew, typical | 1.261 / 0.322 ns | 1.241 / 0.325 ns |
+| clk_cf insertion / skew, fast | 0.854 / 0.240 ns | 0.855 / 0.253 ns |
+| Gate copies, load-fit copies, leaf, padding | 1,187 + 99, 39, 2 | 1,223 + 89, 40, 9 |
+| Clock slew at clock pins, typical (slow, fast reported) | 140.7 ps (218.5, 92.8) | 136.9 ps (213.0, 88.6) |
+| SRAM input hold, 332 pins, slow / fast | +0.290 / +0.100 ns | +0.310 / +0.100 ns |
+| Vote loop, after recovery / final | +0.415 / +0.320 ns | +0.451 / +0.441 ns |
+| Stage registers from their pins (limit 110 um) | n/a | 89.6 um at most (mean 49.6) |
+| Wire length | 2.969 m | 2.779 m |
+| Liberty against the routed block, slow / typ / fast | 57.0 / 45.1 / 36.3 ps | 59.5 / 44.2 / 38.1 ps |
+| Power, clock network / all, workload of 1.1 | 7.544 / 53.487 mW | 7.625 / 51.994 mW (goals 9.6 / 56.0) |
+| Static IR drop | 0.121% | 0.072% |
+| Antenna probe, block / pair | no marker / no marker | no marker / no marker |
+| Pair: bits joined by abutment, twins, TM2.bR closest | 137, 137, 13.16 um | 137, 137, 13.16 um |
+| Pair flat timing, every endpoint: setup slow / hold fast | +0.222 / +0.100 ns | +0.440 / +0.095 ns |
+| Clock-pin slew at register clock pins, typical, sign-off | 135.3 ps | 132.1 ps |
+| Whole sign-off of the block | SIGNOFF PASS (run 26) | SIGNOFF FAIL, 29 passed, failed only [frozen] logic (run 35, with `--record`) |
+| Sign-off of the pair | SIGNOFF OPEN on its three `tool:` rows (run 26) | SIGNOFF FAIL on `levels` (the block's report of run 35 says FAIL) and OPEN on the same three `tool:` rows (run 39, with `--record`) |
+
+
+Done for the derivative (each with its run record or test):
+
+- The findings of the review of 1.2 (design review, section 6): the `tool:` reasons and the
+  integration notes give the figures of the latest runs (27 and 31); each release's pair is
+  recorded under a name of its own (`selenga_cfe_pair-1.1`, `-1.2`, `-compact`), and the 1.1
+  pair's record check fails on the shared rows and passes 16 of 16 on its own (run 27); held
+  nets and cells are found as database objects under `HELD_NETS_STRICT`, and
+  `make -C flow/power1 held-nets-selftest` stops on a name that matches nothing.
+- The plan and its reviews (design review, section 7): K1 (the grid stage stops on a row segment
+  crossed by one supply net; `make -C flow/compact grid-selftest` removes the west margin's VSS
+  straps and sees it stop on 328 segments), K2 (the stage registers are spread over the margin
+  rows and held within 110 um of their pins by `make -C flow/compact check-stages`), and the
+  fresh review's cases F1 to F5.
+- The derivative's flow (`make compact`, `flow/compact/`), its sign-off configuration with its own
+  feed points (1,394 on VDD, 1,353 on VSS), its floorplan and scan check, `make views-compact`,
+  the pair and antenna targets, and `make signoff-compact` with the steps of 1.2 and of the
+  derivative side by side.
+- CI runs the derivative through placement with its checks and `signoff --early`: 16 of 16 steps
+  in 678 s on a clean clone of commit ec83139 with an empty HOME (634 s at commit 8be3477).
+- The stage scripts of 1.2 with every change for the derivative rebuild the final DEF and netlist
+  of release 1.2 byte for byte (run 36 for the stages of 1.2, run 43 from the synthesized netlist
+  with the scripts of commit 1a32baa).
+- The sign-off of the pair of two derivatives ran with `--record` (run 39) and ends SIGNOFF FAIL
+  on `levels` only, since the derivative's own report fails: its 14 figures are the rows
+  `selenga_cfe_pair-compact` of `runs/signoff.csv`, and its three `tool:` rows were tried again
+  and fail as on the pairs of 1.1 and 1.2 (hold at the pair inputs through the models -1.368 /
+  -0.887 / -0.612 ns at slow / typical / fast; flat timing +0.095 ns at fast, run 35).
+- Chains in the order of another layout's chain list (`SCAN_CHAIN_ORDER`, stitched before or
+  after global placement by `SCAN_ORDER_BEFORE_PLACE`) and a clock tree split at the SRAM rows
+  (`CLOCK_BAND_SPLIT`) are settings of the flow, off by default; the stitching stops on a chain
+  list that does not match the netlist, seen once on a list with one line removed (run record
+  37).
+
+Open for the derivative:
+
+- The derivative's [frozen] table keeps the logic of 1.2, and the check fails on 5,311 registers
+  whose scan input differs: the derivative stitches its nine chains by its own placement, so each
+  register follows another one in its chain than in 1.2 (pending row
+  `selenga_cfe_compact:frozen:logic`). Equivalence with the synthesized netlist and the RTL passes.
+  Four runs kept the chain order of 1.2 and none closed (run record 37): stitched after placement
+  the chains took 341 mm of wiring against 103 mm and the routed tree read 0.755 ns of skew
+  (run 37); stitched before placement the global route's overflow iterations over the SRAM rows
+  lengthened the tree to 0.971 ns of skew, 0.660 ns after 343 padding buffers (run 38); with the
+  tree split at the SRAM rows the clock held (0.570 ns routed, one padding buffer) but the vote
+  loop read -1.010 ns through a signal net lengthened over the rows (run 41); and stitched after
+  placement with the split tree, the global route ended with 93 congested gcells (run 42).
+- Three weaknesses found by those runs (design review, section 8): seven nets of the tree of 1.2
+  must cross an SRAM (D1); the region adjustments of the margin strips take Metal2 and Metal3
+  capacity away instead of leaving more, and underflow on 111 Metal3 gcell edges to 65,533 tracks
+  (D2, run 35 was routed so); and the routed stage's repairs stop on a held antenna-diode net
+  (D3, RSZ-3009 in run 37, ODB-0372 in run 41).
+- The derivative's sign-off ran once, with `--record` (run 35). Its whole run without `--record`
+  and its `--release` run have not been made, and the pair's sign-off ends FAIL on `levels`
+  until the derivative's own sign-off passes.
+- No `make signoff-compact` has been run from a clean checkout. Until the [frozen] logic of the
+  derivative is met, that run fails at its `compact_signoff` step.
+
 ## Hand-off set
 
-`make views` builds the hand-off set of release 1.2 from `build/selenga_cfe_power1/` into
-`build/selenga_cfe_views/`, checks that every file is present and complete, and holds every
-boundary arc of the three Liberty models within 100 ps of the routed block. `make views-1.1`
+`make views-1.4` builds the hand-off set of release 1.4 from `build/selenga_cfe_fix1/` into
+`build/selenga_cfe_views_1.4/`, checks that every file is present and complete, and holds every
+boundary arc of the three Liberty models within 100 ps of the routed block. `make views` builds
+and checks the set of release 1.2 from `build/selenga_cfe_power1/` into
+`build/selenga_cfe_views/`. `make views-1.1`
 builds and checks the set of release 1.1 from the ECO's database into
 `build/selenga_cfe_views_1.1/`, and `make views-1.0` the set of release 1.0 into
 `build/selenga_cfe_views_1.0/`. `make views-compact` builds and checks the same set of the
@@ -270,12 +354,12 @@ compact derivative from `build/selenga_cfe_compact/` into `build/selenga_cfe_vie
 |---|---|
 | `doc/` | Specification (function, arithmetic, pipeline, floorplan, clocking), interface (ports, registers, access rules), plan review, integration notes |
 | `model/` | Bit-exact Python reference model and its unit tests |
-| `tests/` | Case generator and the generated testbench cases (`tests/cases/`), scan shift and four-state checks, mutant equivalence proofs (`tests/formal/`) |
-| `rtl/` | SystemVerilog, one module per file; `selenga_cfe` (parameter `CANDIDATES` = 9) and `selenga_cfe_pair` |
+| `tests/` | Case generator and the generated testbench cases (`tests/cases/`), scan shift and four-state checks, the activation probe of release 1.4, mutant equivalence proofs (`tests/formal/`) |
+| `rtl/` | SystemVerilog, one module per file; `selenga_cfe` (parameter `CANDIDATES` = 9) and `selenga_cfe_pair`, as frozen for releases 1.0 to 1.2 (release 1.4 patches a copy) |
 | `tb/` | Self-checking testbenches of the block and the pair |
 | `constraints/` | SDC of both levels for the modes func and shift |
-| `flow/` | OpenROAD Tcl stages under make, Python on OpenDB for floorplan, macros, pins, scan and checks, the antenna probe, the power breakdown by class; `flow/power1/` for the stages of release 1.2; `flow/compact/` for the settings and checks of the compact derivative; `flow/pair/` for the pair |
-| `eco/` | ECO 1 on the routed database of release 1.0: jumpers in Python on OpenDB, final checks in Tcl on OpenROAD |
+| `flow/` | OpenROAD Tcl stages under make, Python on OpenDB for floorplan, macros, pins, scan and checks, the antenna probe, the power breakdown by class; `flow/power1/` for the stages of release 1.2; `flow/fix1/` for release 1.4 on the repaired RTL; `flow/compact/` for the settings and checks of the compact derivative; `flow/pair/` for the pair |
+| `eco/` | ECO 1 on the routed database of release 1.0 (jumpers in Python on OpenDB, final checks in Tcl on OpenROAD), and `fix1_rtl.patch`, the RTL repair of release 1.4 |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels; the `*.limits.toml` files are the specification's locked limits |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
 
@@ -290,19 +374,25 @@ sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 kit 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the step-rule selftest of `make signoff`, model tests, case regeneration check, four-state check, `signoff --only lock,design,bench,coverage,mutants` on the block and `--only design,bench,coverage` on the pair, the flows of release 1.2 and of the compact derivative through detailed placement with their checks, `signoff --early` on both placed databases and on the pair, the floorplan and scan checks, the IR feed point checks, run side by side within the machine's cores with a log of each step in `build/ci/` |
+| `make ci` | The test command: the step-rule selftest of `make signoff`, model tests, case regeneration check, four-state checks of the frozen and the repaired RTL, the vote proof and the activation probe of release 1.4 with their selftests, `signoff --only lock,design,bench,coverage,mutants` on releases 1.0 and 1.4 and `--only design,bench,coverage` on the pair, the flows of releases 1.2 and 1.4 and of the compact derivative through detailed placement with their floorplan and scan checks, `signoff --early` on the three placed databases and on the pair, the IR feed point checks, run side by side within the machine's cores with a log of each step in `build/ci/` |
+| `make fix1` | Release 1.4: the repaired RTL (`make fix1-rtl`, `eco/fix1_rtl.patch` on a copy in `build/selenga_cfe_fix1_rtl/`) through the block flow to the tie cells into `build/selenga_cfe_fix1_base/`, then the stages of release 1.2 into `build/selenga_cfe_fix1/`, with the `bm_in` inputs repaired to 0.10 ns more hold on the routed block |
+| `make -C flow/fix1 check-floorplan ROUTED=1`, `clock-slew`, `vote-loop` | The floorplan and scan check of release 1.4 against its own base, its clock slew and its vote loop |
+| `make activation-probe`, `activation-probe-selftest` | The activation pulse of release 1.4 against the vote entry in every testbench run; the selftest expects 21 and 23 cycles of delay to be caught |
+| `make xcheck-fix1`, `make formal-fix1` | Four-state simulation of the repaired RTL, and the vote mutant proof on the repaired vote |
 | `make power1` | Release 1.2 from the placed tie cells of the block flow (`build/selenga_cfe/`) into `build/selenga_cfe_power1/`: own tie cells, gate copies and leaf buffers, placement repair, load fit of the clock drivers, clock tree, recovery and setup repair, global route with the delay cells moved to their SRAM inputs, detailed route, routed padding, upsizing near limits and repair route, final database, GDS and picture |
 | `make compact` | The compact derivative from the synthesized netlist of the block flow: its floorplan, scan, pins, grid, placement and tie cells into `build/selenga_cfe_compact/base/`, then the stages of release 1.2 with the settings of `flow/compact/config.mk` into `build/selenga_cfe_compact/` |
 | `make -C flow/compact check-floorplan ROUTED=1`, `check-stages`, `grid-selftest`, `held-nets-selftest`, `clock-slew`, `vote-loop` | The derivative's floorplan and scan check, the distance of its stage registers from their pins, the grid's row strap check on a grid with straps removed, the strict held-net lookup on a name that does not exist, its clock slew and its vote loop |
 | `make place` | Synthesis to detailed placement of the block flow of release 1.0 (databases in `build/selenga_cfe/`) |
 | `make cases` | Regenerates `tests/cases/` from the model |
+| `make views-1.4` | The hand-off views of release 1.4 in `build/selenga_cfe_views_1.4/`, with the same files and checks as `make views` |
+| `make pair-fix1`, `antenna-probe-fix1`, `antenna-probe-pair-fix1` | The pair of two 1.4 macros on their views into `build/selenga_cfe_pair_1.4/`, and the antenna probe on the block and the pair of 1.4 |
 | `make views` | The hand-off views of release 1.2 in `build/selenga_cfe_views/` (GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of the models and of the modes func and shift, the pin-order file), the check that every file of the set is present and complete with its selftest, and the Liberty check at the three corners |
 | `make views-1.1`, `make views-1.0` | The same for release 1.1 (from the ECO's database) and release 1.0 (from the block flow's) |
 | `make eco1` | ECO 1 on the final database of `build/selenga_cfe/` into `build/selenga_cfe_eco1/`, with the antenna check at 0 with the kit's figures and with the SRAM ratio |
 | `make antenna-probe-power1`, `antenna-probe-pair-power1`, `antenna-probe-release` | The antenna probe (kit's deck without its diode credit, written into `build/antenna_probe/`) on the block and the pair of 1.2, and its selftest, which must fail on the GDS of 1.0 with its 18 gate shapes; `antenna-probe-eco1` and `antenna-probe-pair-eco1` serve release 1.1 |
 | `make -C flow/power1 clock-slew clock-slew-selftest`, `vote-loop` | Clock slew at every pin of the clock network at each corner and mode (fails over 150 ps at register and SRAM clock pins at typical), and the vote loop after recovery and on the final layout |
 | `make formal` | The equivalence proofs of the mutants that no legal stream can expose; `make formal-selftest` drops each input rule and expects a counterexample |
-| `make signoff` | Release 1.3: release 1.1 as far as the [frozen] table of 1.2 needs it (block flow and ECO 1), release 1.2 and the compact derivative side by side, the views and the pairs of both, the whole sign-off runs of both blocks and both pairs, the antenna probes and every own check of both, with a summary of the steps in `build/signoff_steps/summary.txt`. `make signoff-1.2` runs the steps of release 1.2 alone. It exits 0 when every step passes, except that the pair's sign-off may end OPEN while every pending row of the pair is a `tool:` row; `make signoff-steps-selftest` shows that rule refusing bad pending lists |
+| `make signoff` | Release 1.4: its RTL, flow, sign-off, views, pair, pair sign-off, antenna probes and every own check, beside release 1.2, from which its [frozen] table starts (block flow, ECO 1, the 1.2 flow and its sign-off), with a summary of the steps in `build/signoff_steps/summary.txt`. It exits 0 when every step passes, except that the pair's sign-off may end OPEN while every pending row of the pair is a `tool:` row, and the sign-off of a release on the frozen RTL may end OPEN on its locked `test=apply` rows and `tool:` rows alone; `make signoff-steps-selftest` shows those rules refusing bad pending lists. `make signoff-1.2` runs the steps of release 1.2 alone, and `make signoff-compact` those of 1.2 and the compact derivative |
 | `make signoff-1.1` | The whole sign-off of release 1.1 as in run 16, into `build/signoff_steps_1.1/` and the 1.1 folders of the views and the pair |
 
 `build/` is a work folder and is never committed.
