@@ -16,26 +16,28 @@ feeds it from its TopMetal2 grid and abuts up to four copies in one row, so that
 runs through the row with no routing between the copies. The function and the ports are those of
 the Selenga-CFE Specification and the Selenga-CFE Interface.
 
-Every figure below names the run that made it. The block is delivered as release 1.2, commit
-4513916, which recovers clock power on the synthesized netlist of release 1.1 with the same
-ports, pins, pin order, outline, macro placement and logic, and rebuilds the clock structure and
-the repairs after it (Selenga-CFE Specification, section 12.2). Run 26, a ``make signoff`` from a
-clean checkout of release 1.2, and run 25, which built the same layout, made the figures of 1.2
-given here. Where a section gives figures of release
-1.1, they come from runs 12 and 16 and name them; release 1.1 is commit bf92de5, release 1.0 with
-ECO 1, a metal-only repair of the antenna rule at 13 SRAM address inputs (section 12).
+Every figure below names the run that made it. The block is delivered as release 1.4, commit
+@@COMMIT@@, which repairs two faults of the RTL of releases 1.0 to 1.2 (section 12.2) and is laid
+out anew by the flow of release 1.2 with the same ports, pins, pin order, outline and macro
+placement (Selenga-CFE Specification, sections 12.2 and 15). Run 46, in the working tree, and
+run 47, a ``make signoff`` from a clean checkout that rebuilt the same layout, made the figures
+of 1.4 given here. Release 1.2, commit 4513916, recovered clock power on the synthesized netlist
+of release 1.1, and its figures come from runs 25 and 26. Where a section gives figures of
+release 1.1, they come from runs 12 and 16 and name them; release 1.1 is commit bf92de5, release
+1.0 with ECO 1, a metal-only repair of the antenna rule at 13 SRAM address inputs (section 12).
 The outline, the pins and the grid are those fixed at the first freeze.
 
 2 Hand-off Views
 ================
 
-``make views`` builds the views of release 1.2 from ``build/selenga_cfe_power1/`` into
-``build/selenga_cfe_views/``, checks that every file of the set is present and complete, and
+``make views-1.4`` builds the views of release 1.4 from ``build/selenga_cfe_fix1/`` into
+``build/selenga_cfe_views_1.4/``, checks that every file of the set is present and complete, and
 checks every boundary arc of the three Liberty models against the routed block at its corner.
 Each model and its SPEF are written in a session that reads the libraries of its own corner
-alone. ``make views-1.1`` and ``make views-1.0`` build and check the sets of release 1.1 (from the
-ECO's database) and of release 1.0 (from the block flow's) into ``build/selenga_cfe_views_1.1/``
-and ``build/selenga_cfe_views_1.0/``.
+alone. ``make views`` builds the set of release 1.2 into ``build/selenga_cfe_views/``, and
+``make views-1.1`` and ``make views-1.0`` those of release 1.1 (from the ECO's database) and of
+release 1.0 (from the block flow's) into ``build/selenga_cfe_views_1.1/`` and
+``build/selenga_cfe_views_1.0/``.
 
 The set contains these files.
 
@@ -63,9 +65,9 @@ are given in the table.
 ==========  ==========================  =============================
 Corner      Largest difference          Run
 ==========  ==========================  =============================
-slow        57.0 ps (clock to output)   run 26 (67.6 ps in 1.1)
-typical     45.1 ps (clock to output)   run 26 (53.6 ps in 1.1)
-fast        36.3 ps (clock to output)   run 26 (40.2 ps in 1.1; estimate, section 11)
+slow        65.7 ps (clock to output)   run 46 (57.0 ps in 1.2, 67.6 ps in 1.1)
+typical     51.0 ps (clock to output)   run 46 (45.1 ps in 1.2, 53.6 ps in 1.1)
+fast        38.1 ps (clock to output)   run 46 (36.3 ps in 1.2; estimate, section 11)
 ==========  ==========================  =============================
 
 The mode constraints take their port budgets from the mean clock arrival of the block's own
@@ -169,23 +171,25 @@ passed with the two copies touching (run 12), so abutted copies need no gap betw
 latest arrival (insertion delay), the earliest arrival and the skew from each clock pin to its
 sinks on the final database. The ``clk_cf`` sinks include the twelve SRAM clock pins. The
 Selenga-CFE Specification, section 12, limits ``clk_cf`` to 2.7 ns of insertion delay and 0.6 ns
-of skew at slow, and release 1.2 sets itself 2.6 ns (section 12.2).
+of skew at slow, and releases 1.2 and 1.4 set themselves 2.6 ns (section 12.2).
 
 =========  =========  ======  ================  ==============  =========  =============================
 Clock      Corner     Sinks   Insertion (ns)    Earliest (ns)   Skew (ns)  Run
 =========  =========  ======  ================  ==============  =========  =============================
-clk_cf     slow       5,558   1.937             1.491           0.446      run 26
-clk_cf     typical    5,558   1.261             0.939           0.322      run 26
-clk_cf     fast       5,558   0.854             0.615           0.240      run 26 (estimate, section 11)
-hclk       slow       197     0.846             0.686           0.159      run 26
-hclk       typical    197     0.527             0.425           0.102      run 26
-hclk       fast       197     0.338             0.274           0.065      run 26 (estimate, section 11)
+clk_cf     slow       5,577   1.976             1.520           0.456      run 46
+clk_cf     typical    5,577   1.297             0.955           0.342      run 46
+clk_cf     fast       5,577   0.890             0.629           0.260      run 46 (estimate, section 11)
+hclk       slow       197     0.922             0.770           0.152      run 46
+hclk       typical    197     0.570             0.478           0.091      run 46
+hclk       fast       197     0.361             0.304           0.057      run 46 (estimate, section 11)
 =========  =========  ======  ================  ==============  =========  =============================
 
-Release 1.1 had 2.511 ns of insertion delay and 0.482 ns of skew at slow (run 12). The chip must
-use the insertion delay of release 1.2 for the row: about 0.57 ns less at slow than 1.1, which
-moves every copy's clock-to-output and input budgets by the same amount. The target of release
-1.2 is 2.6 ns at slow, 0.1 ns inside the limit.
+Release 1.2 had 1.937 ns of insertion delay and 0.446 ns of skew at slow (run 26), and release
+1.1 2.511 ns and 0.482 ns (run 12). The chip must use the insertion delay of release 1.4 for the
+row, 0.039 ns more at slow than 1.2, which moves every copy's clock-to-output and input budgets
+by the same amount. Copies of different releases must not share a row without balancing their
+clock pins by that difference (section 5.2). The target of releases 1.2 and 1.4 is 2.6 ns at
+slow, 0.1 ns inside the limit.
 
 The Liberty models carry the same trees as minimum and maximum clock-tree arcs on ``clk_cf`` and
 ``hclk``, which the chip's clock tree can balance against.
@@ -246,14 +250,14 @@ cells. The table gives the largest hold arc of each port group.
 ======================  ===========  ===========  ===========  ==============================
 Port group              Slow (ns)    Typ (ns)     Fast (ns)    Run
 ======================  ===========  ===========  ===========  ==============================
-``scan_in``             1.394        0.952        0.674        run 12, fast an estimate
-``iq_*``                1.245        0.845        0.589        run 12, fast an estimate
-``bm_in_*``             1.137        0.790        0.557        run 12, fast an estimate
-``scan_mode``           1.078        0.774        0.565        run 12, fast an estimate
-``res_ready``           1.025        0.684        0.461        run 12, fast an estimate
-``scan_en``             0.637        0.499        0.390        run 12, fast an estimate
-AHB inputs              0.278        0.182        0.125        run 12, fast an estimate
-``hresetn``             -0.095       -0.031       0.001        run 12, fast an estimate
+``iq_*``                1.178        0.752        0.507        run 46, fast an estimate
+``scan_en``             1.063        0.669        0.444        run 46, fast an estimate
+``res_ready``           0.975        0.625        0.418        run 46, fast an estimate
+``bm_in_*``             0.640        0.440        0.306        run 46, fast an estimate
+``scan_in``             0.464        0.346        0.262        run 46, fast an estimate
+AHB inputs              0.212        0.130        0.087        run 46, fast an estimate
+``scan_mode``           0.081        0.111        0.106        run 46, fast an estimate
+``hresetn``             -0.078       -0.036       -0.022       run 46, fast an estimate
 ======================  ===========  ===========  ===========  ==============================
 
 The pair shows what happens when this hold is left out. It has no registers of its own, so its
@@ -310,7 +314,10 @@ Block, fed at its points     2.5%      0.094% (1.13 mV)    0.098% (1.17 mV)    r
 Pair grid above the blocks   0.5%      0.024% (0.29 mV)    0.027% (0.32 mV)    run 12
 ===========================  ========  ==================  ==================  ========
 
-The block draws 58.8 mW on the sign-off workload (run 12). The pair's analysis counts each copy at
+In release 1.4 the block's worst drop on either rail is 0.098% (1.17 mV, run 46).
+
+The block draws 53.98 mW on the sign-off workload in release 1.4 (run 46), and drew 58.8 mW in
+release 1.0 (run 12). The pair's analysis counts each copy at
 the power of its own run.
 
 7.4 TopMetal2 rules
@@ -385,17 +392,16 @@ has a budget of 10 ns on a 50 ns period. The chains are given in the table.
 =======  ==========  =======  ========
 Chain    Clock       Length   Run
 =======  ==========  =======  ========
-0, 4     ``clk_cf``  692      run 12
-1 to 3   ``clk_cf``  693      run 12
-5, 6     ``clk_cf``  693      run 12
-7        ``clk_cf``  685      run 12
-8        ``hclk``    197      run 12
+0 to 6   ``clk_cf``  695      run 46
+7        ``clk_cf``  688      run 46
+8        ``hclk``    197      run 46
 =======  ==========  =======  ========
 
-The 5,731 scan flip-flops are all on a chain, and a flush of every chain on the final netlist
-passed with no miss (run 12). Each chain ends on the register of its clock nearest its
-``scan_out`` pin. The order of every chain, by instance name of the final netlist, is in
-``build/selenga_cfe/scan_chains.txt``, written by the block flow.
+The 5,750 scan flip-flops are all on a chain, and a flush of every chain on the final netlist
+passed with no miss (run 46). Releases 1.0 to 1.2 had 5,731 in chains of 685 to 693 (run 12).
+Each chain ends on the register of its clock nearest its ``scan_out`` pin. The order of every
+chain, by instance name of the final netlist, is in ``build/selenga_cfe_fix1_base/scan_chains.txt``,
+written by the block flow of release 1.4 (``build/selenga_cfe/scan_chains.txt`` for 1.0 to 1.2).
 
 10 Keep-outs and Layers
 =======================
@@ -431,27 +437,30 @@ sign-off and rests on the same view.
 12 Known Limits and Open Items
 ==============================
 
-The block ``selenga_cfe`` is signed off in releases 1.0, 1.1 and 1.2 (runs 12 and 14 for 1.0,
-runs 16 and 17 for 1.1, run 26 for 1.2: its whole run and its release run end SIGNOFF PASS). The
-pair ``selenga_cfe_pair`` is not signed off: its sign-off ends OPEN on the ``tool:`` rows, and the
-items below stay open.
+The block ``selenga_cfe`` is signed off in releases 1.0, 1.1, 1.2 and 1.4 (runs 12 and 14 for
+1.0, runs 16 and 17 for 1.1, run 26 for 1.2 and runs 47 and 48 for 1.4: its whole run and its
+release run end SIGNOFF PASS). The pair ``selenga_cfe_pair`` is not signed off: its sign-off ends
+OPEN on the ``tool:`` rows, and the items below stay open.
 
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
-Hold at the pair inputs            Open (tool). Against the block models, -1.284 ns at slow
-                                   and -0.597 ns at fast (an estimate) on the pair of 1.2 (run
-                                   26), and -1.833 ns and -0.892 ns on the pair of 1.1 (run 27).
-                                   Flat timing met every port hold.
+Hold at the pair inputs            Open (tool). Against the block models, -1.602 ns at slow
+                                   and -0.719 ns at fast (an estimate) at ``iq_i[11]`` of the
+                                   west copy on the pair of 1.4 (run 46), -1.284 ns and
+                                   -0.597 ns on the pair of 1.2 (run 26), and -1.833 ns and
+                                   -0.892 ns on the pair of 1.1 (run 27). Flat timing met every
+                                   port hold, by +0.041 ns at fast on the pair of 1.4 (run 46).
                                    The chip must give the hold of section 6.2.
 Parasitics of the abutted nets     Open (tool). The 411 nets joined by abutment have no wire to
-                                   extract (runs 26 and 27). Flat timing times the seam (section
-                                   4.2).
+                                   extract (runs 26, 27 and 46). Flat timing times the seam
+                                   (section 4.2).
 Port buffers of the bm ports       Open (tool). The 274 ``bm_in`` and ``bm_out`` ports meet a
                                    port buffer inside the block, which the model does not show
-                                   (runs 26 and 27).
+                                   (runs 26, 27 and 46).
 Block cell count                   The locked limits plan 64,000 cells where the specification
-                                   plans about 32,000. Synthesis gives 41,794 cells (run 12).
+                                   plans about 32,000. Synthesis gives 41,794 cells in releases
+                                   1.0 to 1.2 (run 12) and 41,946 in release 1.4 (run 46).
 Fast SRAM view                     Fast figures rest on the -55 C SRAM view (section 11).
 =================================  =============================================================
 
@@ -477,14 +486,28 @@ pair of release 1.2 (``make antenna-probe-power1`` and ``make antenna-probe-pair
 A parent design that routes into an SRAM of its own should add the SRAM's ``ANTENNAMAXAREACAR``
 to the routed ratio of each input, as ``eco/antenna_views.tcl`` does for this block.
 
+12.2 Faults of releases 1.0 to 1.2
+----------------------------------
+
+Releases 1.0 to 1.2 and the compact derivative keep two faults of the RTL, which release 1.4
+repairs. A chip that uses one of them must avoid both cases in software:
+
+- Two activations with no result between them leave the record of complete lines in place, so
+  lines decided under the earlier configuration vote in the first line after the second
+  activation. Software that applies or flushes twice must let a final firing produce a result
+  between the two activations, or reset the core.
+- A read of HOLD_LOW in the transfer right after an APPLY returns the old holding register.
+  HOLD_HIGH, and HOLD_LOW one transfer later, show the applied set.
+
 13 Compact Derivative
 =====================
 
-Release 1.3 is a derivative of the block at 60% utilization for a shorter row (Selenga-CFE
-Specification, section 14). It keeps the ports, their edges, layers and order, the twin rule and
-the logic of release 1.2, and has its own outline, pin offsets and grid. The module, the GDS cell
-and the port names stay ``selenga_cfe``, so a chip takes either release 1.2 or the derivative,
-never both in one library. The derivative is built by ``make compact`` and its views by
+The compact derivative, planned as release 1.3 and not released, is the block at 60%
+utilization for a shorter row (Selenga-CFE Specification, section 14). It keeps the ports, their
+edges, layers and order, the twin rule and the logic of release 1.2, with the faults of section
+12.2, and has its own outline, pin offsets and grid. The module, the GDS cell
+and the port names stay ``selenga_cfe``, so a chip takes one release or the derivative, never
+two in one library. The derivative is built by ``make compact`` and its views by
 ``make views-compact`` into ``build/selenga_cfe_views_compact/``, with the same files as the set
 of section 2.
 

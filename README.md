@@ -106,9 +106,8 @@ Weaknesses that stay open:
 Since the testbench gained the two checks of run `test=apply`, the sign-off runs of releases 1.0
 to 1.2 and of the compact derivative, which keep the frozen RTL, fail that run (and its
 gate-level runs) on the two faults that release 1.4 repairs. Their rows of `signoff/pending` are
-the locked ones, and `make signoff` accepts their runs OPEN on those rows alone; run 47 signed
-off release 1.2 so, with every other check passing. The figures of this section are those of the
-releases as they were signed off.
+the locked ones, and `make signoff` accepts their runs OPEN on those rows alone. The figures of
+this section are those of the releases as they were signed off.
 
 Release 1.2 is commit 4513916, built and signed off by `make signoff` from a clean checkout
 (run 26). It recovers clock power on the frozen RTL (commit d291d5e, `CANDIDATES` = 9) and the
