@@ -35,8 +35,8 @@ the same rule.
 
 The whole sign-off run of release 1.4 with `--record` ends SIGNOFF PASS (run 46), and its pair's
 sign-off ends OPEN on its three `tool:` rows only (run 46). The `make signoff` run from a clean
-checkout (run 47) and the `--release` run (run 48) are under way. The figures below come from run 46
-(the working tree at commit 7cad053, sign-off and pair sign-off with `--record`) unless a row
+checkout (run 47) and the `--release` run (run 48) are under way. The figures below come from run
+46 (the working tree at commit 7cad053, sign-off and pair sign-off with `--record`) unless a row
 names another run. Run 47 rebuilt the same final DEF (de4b3064) and netlist (a5f8be91) byte for
 byte.
 
@@ -52,7 +52,7 @@ byte.
 | clk_cf insertion / skew, slow | 1.937 / 0.446 ns | 1.976 / 0.456 ns |
 | clk_cf insertion / skew, typical | 1.261 / 0.322 ns | 1.297 / 0.342 ns |
 | clk_cf insertion / skew, fast | 0.854 / 0.240 ns | 0.890 / 0.260 ns |
-| Padding buffers, routed hold buffers | 2, see run 26 | 41, 78 + 30 on `bm_in` |
+| Padding buffers, routed hold buffers | 2, 42 | 41, 78 + 30 on `bm_in` |
 | Vote loop, after recovery / final, slow | +0.415 / +0.320 ns | +0.494 / +0.431 ns (run 45) |
 | Liberty against the routed block, slow / typ / fast | 57.0 / 45.1 / 36.3 ps | 65.7 / 51.0 / 38.1 ps |
 | Power, clock network / all, workload of 1.1 | 7.544 / 53.487 mW | 7.739 / 53.984 mW (targets 9.6 / 56.0) |
