@@ -78,3 +78,41 @@ Pair flat hold, bm_in, fast              -0.012 ns              +0.169 ns
 Pair flat hold, every endpoint, fast     -0.012 ns              +0.041 ns (iq)
 Pair flat setup, every endpoint, slow    +0.008 ns              +0.010 ns
 =======================================  =====================  =====================
+
+The sign-off of run 46 with ``--record`` ended SIGNOFF PASS with 30 checks passed (setup +0.290
+ns at slow, hold +0.054 ns at fast, 53.98 mW of which 7.74 mW in the clock network, IR drop
+0.098%), and wrote the rows ``selenga_cfe_fix1`` of ``runs/signoff.csv`` (commit 84a3c9c). The
+pair of two such blocks, on the views of run 46, ended OPEN on its three ``tool:`` rows only, with
+levels passed, and wrote the rows ``selenga_cfe_pair-1.4`` (commit 0183f6d):
+
+::
+
+    fail hold/func/slow_1p08V_125C: -1.6015 ns (at least 0), west_iq_i[11] to u_west/iq_i[11]
+    fail slow_1p08V_125C: 411 of 1119 loaded nets have no or partial parasitics
+    fail port_buffers: 274 ports meet logic with no buffer or pad between
+    SIGNOFF OPEN selenga_cfe_pair-1.4 (not signed off): 26 passed; open: parasitics, slack, electrical
+
+Power by class, from ``flow/power_classes.tcl`` on the power folder of that sign-off run:
+
+::
+
+    class                      count   cell_mw   load_mw  total_mw
+    clock gates                 1279     2.563     0.690     3.253
+    trunk and tree buffers       201     1.198     1.187     2.385
+    leaf buffers                  49     0.146     0.086     0.232
+    padding buffers               41     0.078     0.029     0.108
+    other clock drivers            6     0.022     0.007     0.028
+    clock wire                     0     0.000     1.733     1.733
+    registers                   5750    10.147     0.980    11.128
+    logic                     136413     2.492     5.672     8.163
+    delay cells                  823     0.378     0.098     0.476
+    SRAMs                          6    26.431     0.047    26.478
+    clock network                                            7.739
+    all                                                     53.984
+
+Run 48: release bars
+====================
+
+The sign-off with ``--release`` on the build of run 46 ended ``SIGNOFF PASS selenga_cfe_fix1: 31
+passed; not applicable: rebuilt, levels, faults``, with the same figures, its record check
+passing against the rows of run 46.

@@ -34,7 +34,11 @@ run 39 is the sign-off of the pair of two derivatives of run 35 with ``--record`
 rebuilds the derivative with its own chain order and the scripts of runs 37 and 38, and runs 41
 and 42 try a tree split at the SRAM rows with the chain order of 1.2 (stopped in routing), and
 run 43 rebuilds release 1.2 from its synthesized netlist with the scripts of runs 37 to 42.
-``selenga_cfe_compact.png`` shows the derivative of run 35.
+``selenga_cfe_compact.png`` shows the derivative of run 35. Runs 44 to 48 are release 1.4: run
+44 rebuilds release 1.2 on a new machine, run 45 is the first layout of the repaired RTL, run 46
+its layout with the ``bm_in`` hold repair and its sign-off and pair sign-off with ``--record``,
+run 47 is ``make signoff`` from a clean checkout, and run 48 the sign-off of run 46's build with
+the release bars. ``selenga_cfe_fix1.png`` shows release 1.4 (run 46).
 
 The layout pictures are written by ``flow/layout_image.py`` from the final GDS of each level
 (``selenga_cfe_small.png`` at 360 pixels wide for the README). ``selenga_cfe_power1.png``,
@@ -87,5 +91,10 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 41   9           routed     -1.010      -9.860      -0.030      0         0           0.735      r37_compact_chains
 42   9           global rt  n/a         n/a         n/a         93        n/a         n/a        r37_compact_chains
 43   9           1.2 flow   +0.220      0           +0.100      0         0           0.758      r37_compact_chains
+44   9           1.2 flow   +0.220      0           +0.100      0         0           0.758      r44_rtl_repair
+45   9           1.4 flow   +0.010      0           +0.030      0         0           0.763      r44_rtl_repair
+46   9           sign-off   +0.290      0           +0.054      0         0           0.763      r44_rtl_repair
+47   9           sign-off   @@47S@@      0           @@47H@@      0         0           0.763      r44_rtl_repair
+48   9           release    +0.290      0           +0.054      0         0           0.763      r44_rtl_repair
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 

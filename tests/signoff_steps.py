@@ -279,13 +279,14 @@ for release, steps in STEP_SETS.items():
 # block models, that is accepted only while every pending row of the pair is a
 # 'tool:' row. Rows narrowed to one release of the pair (selenga_cfe_pair-1.1)
 # count for every release. The releases that keep the frozen RTL fail run
-# test=apply on its two faults, which release 1.4 repairs, so their runs are
-# accepted OPEN while every other row of theirs is a 'tool:' row. Any other
+# test=apply on its two faults, which release 1.4 repairs, and the coverage
+# and mutant checks that need every run to pass, so their runs are accepted
+# OPEN while every other row of theirs is a 'tool:' row. Any other
 # OPEN verdict fails the step, and the runs of release 1.4 must pass.
 OPEN_ACCEPTED = {"pair_signoff": "selenga_cfe_pair", "compact_pair_signoff": "selenga_cfe_pair",
                  "fix1_pair_signoff": "selenga_cfe_pair", "power1_signoff": "selenga_cfe_power1",
                  "eco1_signoff": "selenga_cfe_eco1", "block_signoff": "selenga_cfe"}
-FROZEN_RTL_ITEMS = ["bench:run/test=apply", "gatesim:*/test=apply", "mutants:run"]
+FROZEN_RTL_ITEMS = ["bench:run/test=apply", "gatesim:*/test=apply", "mutants:run", "coverage:run"]
 
 
 def pending_rows(path, design):
