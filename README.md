@@ -82,7 +82,9 @@ tried again on the pair of 1.4 (run 46) and fail as before:
 
 The locked rows of run `test=apply` (bench, gate-level runs and the unmutated runs of the mutant
 check) stand for `selenga_cfe`, `selenga_cfe_eco1`, `selenga_cfe_power1` and
-`selenga_cfe_compact`, which keep the frozen RTL and fail that run on its two faults. The row
+`selenga_cfe_compact`, which keep the frozen RTL and fail that run on its two faults. The
+coverage check needs every run to pass and fails with it (item `coverage:run`), which the locked
+list does not name, so the project's list adds a row for it to each of the four. The row
 `selenga_cfe_compact:frozen:logic` stays open with the derivative (section below). The row
 `lock_cells` is not a failure of the design: the locked limits plan 64,000 cells for the block,
 where the specification plans about 32,000, so the size check allows twice the planned netlist.
@@ -106,7 +108,8 @@ Weaknesses that stay open:
 Since the testbench gained the two checks of run `test=apply`, the sign-off runs of releases 1.0
 to 1.2 and of the compact derivative, which keep the frozen RTL, fail that run (and its
 gate-level runs) on the two faults that release 1.4 repairs. Their rows of `signoff/pending` are
-the locked ones, and `make signoff` accepts their runs OPEN on those rows alone. The figures of
+the locked ones with the coverage rows, and `make signoff` accepts their runs OPEN on those rows
+alone. The figures of
 this section are those of the releases as they were signed off.
 
 Release 1.2 is commit 4513916, built and signed off by `make signoff` from a clean checkout
