@@ -394,7 +394,7 @@ sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 kit 
 | `make antenna-probe-power1`, `antenna-probe-pair-power1`, `antenna-probe-release` | The antenna probe (kit's deck without its diode credit, written into `build/antenna_probe/`) on the block and the pair of 1.2, and its selftest, which must fail on the GDS of 1.0 with its 18 gate shapes; `antenna-probe-eco1` and `antenna-probe-pair-eco1` serve release 1.1 |
 | `make -C flow/power1 clock-slew clock-slew-selftest`, `vote-loop` | Clock slew at every pin of the clock network at each corner and mode (fails over 150 ps at register and SRAM clock pins at typical), and the vote loop after recovery and on the final layout |
 | `make formal` | The equivalence proofs of the mutants that no legal stream can expose; `make formal-selftest` drops each input rule and expects a counterexample |
-| `make signoff` | Release 1.4: its RTL, flow, sign-off, views, pair, pair sign-off, antenna probes and every own check, beside release 1.2, from which its [frozen] table starts (block flow, ECO 1, the 1.2 flow and its sign-off), with a summary of the steps in `build/signoff_steps/summary.txt`. It exits 0 when every step passes, except that the pair's sign-off may end OPEN while every pending row of the pair is a `tool:` row, and the sign-off of a release on the frozen RTL may end OPEN on its locked `test=apply` rows and `tool:` rows alone; `make signoff-steps-selftest` shows those rules refusing bad pending lists. `make signoff-1.2` runs the steps of release 1.2 alone, and `make signoff-compact` those of 1.2 and the compact derivative |
+| `make signoff` | Release 1.4: its RTL, flow, sign-off, views, pair, pair sign-off, antenna probes and every own check, beside release 1.2, from which its [frozen] table starts (block flow, ECO 1, the 1.2 flow and its sign-off), with a summary of the steps in `build/signoff_steps/summary.txt`. It exits 0 when every step passes, except that the pair's sign-off may end OPEN while every pending row of the pair is a `tool:` row, and the sign-off of a release on the frozen RTL may end OPEN on its `test=apply` and coverage rows and `tool:` rows alone; `make signoff-steps-selftest` shows those rules refusing bad pending lists. `make signoff-1.2` runs the steps of release 1.2 alone, and `make signoff-compact` those of 1.2 and the compact derivative |
 | `make signoff-1.1` | The whole sign-off of release 1.1 as in run 16, into `build/signoff_steps_1.1/` and the 1.1 folders of the views and the pair |
 
 `build/` is a work folder and is never committed.
