@@ -94,7 +94,7 @@ Run  CANDIDATES  Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   
 44   9           1.2 flow   +0.220      0           +0.100      0         0           0.758      r44_rtl_repair
 45   9           1.4 flow   +0.010      0           +0.030      0         0           0.763      r44_rtl_repair
 46   9           sign-off   +0.290      0           +0.054      0         0           0.763      r44_rtl_repair
-47   9           sign-off   @@47S@@      0           @@47H@@      0         0           0.763      r44_rtl_repair
+47   9           sign-off   +0.290      0           +0.054      0         0           0.763      r44_rtl_repair
 48   9           release    +0.290      0           +0.054      0         0           0.763      r44_rtl_repair
 ===  ==========  =========  ==========  ==========  ==========  ========  ==========  =========  ======================
 
