@@ -16,16 +16,16 @@ feeds it from its TopMetal2 grid and abuts up to four copies in one row, so that
 runs through the row with no routing between the copies. The function and the ports are those of
 the Selenga-CFE Specification and the Selenga-CFE Interface.
 
-Every figure below names the run that made it. The block is delivered as release 1.4, commit
-@@COMMIT@@, which repairs two faults of the RTL of releases 1.0 to 1.2 (section 12.2) and is laid
-out anew by the flow of release 1.2 with the same ports, pins, pin order, outline and macro
-placement (Selenga-CFE Specification, sections 12.2 and 15). Run 46, in the working tree, and
-run 47, a ``make signoff`` from a clean checkout that rebuilt the same layout, made the figures
-of 1.4 given here. Release 1.2, commit 4513916, recovered clock power on the synthesized netlist
-of release 1.1, and its figures come from runs 25 and 26. Where a section gives figures of
-release 1.1, they come from runs 12 and 16 and name them; release 1.1 is commit bf92de5, release
-1.0 with ECO 1, a metal-only repair of the antenna rule at 13 SRAM address inputs (section 12).
-The outline, the pins and the grid are those fixed at the first freeze.
+Every figure below names the run that made it. The block is delivered as release 1.4, which repairs
+two faults of the RTL of releases 1.0 to 1.2 (section 12.2) and is laid out anew by the flow of
+release 1.2 with the same ports, pins, pin order, outline and macro placement (Selenga-CFE
+Specification, sections 12.2 and 15). Run 46, in the working tree, and run 47, a ``make signoff``
+from a clean checkout that rebuilt the same layout, made the figures of 1.4 given here. Release
+1.2, commit 4513916, recovered clock power on the synthesized netlist of release 1.1, and its
+figures come from runs 25 and 26. Where a section gives figures of release 1.1, they come from runs
+12 and 16 and name them; release 1.1 is commit bf92de5, release 1.0 with ECO 1, a metal-only repair
+of the antenna rule at 13 SRAM address inputs (section 12). The outline, the pins and the grid are
+those fixed at the first freeze.
 
 2 Hand-off Views
 ================

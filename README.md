@@ -11,7 +11,7 @@ abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
 ## Status
 
-Release 1.4 has no release commit yet. It repairs two faults of the RTL of releases 1.0 to 1.2
+Release 1.4 is the current release of the block. It repairs two faults of the RTL of releases 1.0 to 1.2
 (design review, section 9) and is laid out anew by the flow of release 1.2 on the same outline,
 ports, pins and pin order:
 
@@ -33,12 +33,19 @@ setting of its own: the routed hold repair takes the `bm_in` inputs to 0.10 ns b
 `bm_in` input of the pair's west copy in flat timing. The reference model counts activations for
 the same rule.
 
-The whole sign-off run of release 1.4 with `--record` ends SIGNOFF PASS (run 46), and its pair's
-sign-off ends OPEN on its three `tool:` rows only (run 46). The `make signoff` run from a clean
-checkout (run 47) and the `--release` run (run 48) are under way. The figures below come from run
-46 (the working tree at commit 7cad053, sign-off and pair sign-off with `--record`) unless a row
-names another run. Run 47 rebuilt the same final DEF (de4b3064) and netlist (a5f8be91) byte for
-byte.
+The block of release 1.4 is **signed off**: its whole sign-off run ends SIGNOFF PASS in the
+working tree with `--record` (run 46) and from a clean checkout (run 47, record 19 of 19 within
+2%), and its `--release` run beside the locked limits ends SIGNOFF PASS with 31 checks passed
+(run 48, on the build of run 46). Its pair's sign-off ends OPEN on its three `tool:` rows only
+(runs 46 and 47). Run 47 is `make signoff` from a clean clone of commit 7cad053, moved forward to
+commit f0ddea1 during the run (the commits between them add the recorded rows of run 46, the
+coverage rows of the releases on the frozen RTL with the rule that accepts them, and documents).
+It rebuilt the final DEF (de4b3064) and netlist (a5f8be91) of run 46 byte for byte, and every
+step of release 1.4 passed, the pair's sign-off accepted OPEN on its `tool:` rows (24 of 26 steps
+pass, in 169 minutes). Its step `power1_signoff`, the sign-off of release 1.2, was stopped as it
+started, because the rule that the run had loaded did not yet accept the coverage rows, and was
+run again on the same build with the committed rule: bench, coverage, gate-level runs and mutants stand open on the rows of the frozen RTL alone, and every other check that has ended passes; its DRC was still running when this was written. The figures below come from run
+46 (the working tree at commit 7cad053) unless a row names another run.
 
 ![Routed selenga_cfe, release 1.4, 1761.60 x 2199.96 um](runs/selenga_cfe_fix1.png)
 
@@ -53,13 +60,17 @@ byte.
 | clk_cf insertion / skew, typical | 1.261 / 0.322 ns | 1.297 / 0.342 ns |
 | clk_cf insertion / skew, fast | 0.854 / 0.240 ns | 0.890 / 0.260 ns |
 | Padding buffers, routed hold buffers | 2, 42 | 41, 78 + 30 on `bm_in` |
-| Vote loop, after recovery / final, slow | +0.415 / +0.320 ns | +0.494 / +0.431 ns (run 45) |
+| Vote loop, after recovery / final, slow | +0.415 / +0.320 ns | +0.494 / +0.431 ns (run 47) |
 | Liberty against the routed block, slow / typ / fast | 57.0 / 45.1 / 36.3 ps | 65.7 / 51.0 / 38.1 ps |
 | Power, clock network / all, workload of 1.1 | 7.544 / 53.487 mW | 7.739 / 53.984 mW (targets 9.6 / 56.0) |
 | Static IR drop | 0.121% | 0.098% (1.17 mV) |
 | Pair flat timing: setup slow / hold fast | +0.222 / +0.100 ns | +0.010 / +0.041 ns |
+| Antenna probe, block / pair | no marker / no marker | no marker / no marker (run 47) |
+| Pair: bits joined by abutment, TM2.bR closest | 137, 13.16 um | 137, 13.16 um (run 47) |
+| Clock slew at register and SRAM clock pins, typical | 140.7 ps | 137.1 ps (run 47) |
 | Whole sign-off of the block | SIGNOFF PASS (run 26) | SIGNOFF PASS, 30 checks passed (run 46, with `--record`) |
-| Sign-off of the pair | OPEN on three `tool:` rows (run 26) | OPEN on the same three `tool:` rows only, 26 checks passed, levels passed (run 46, with `--record`) |
+| Sign-off of the pair | OPEN on three `tool:` rows (run 26) | OPEN on the same three `tool:` rows only, levels passed (run 46 with `--record`, 26 checks passed; run 47, 27 passed with the record) |
+| `make ci` on a clean clone, empty HOME | 13 of 13 steps | 26 of 26 steps in 1,208 s (commit 8b1e68a) |
 
 The testbench's run `test=apply` with its two new checks passes on the repaired RTL and fails on
 the frozen RTL; the repaired RTL passes every function check of the sign-off (design, bench,
@@ -102,6 +113,12 @@ Weaknesses that stay open:
   for 1.4.
 - Pair flat setup at slow is +0.010 ns in release 1.4 (run 46), against +0.222 ns in 1.2, on a
   CORDIC stage register of the west copy.
+- Release 1.2 did not rebuild byte for byte in run 47. From equal databases after placement
+  repair, the mirroring step of detailed placement turned 14,841 instances in run 47 and 14,840
+  in runs 26 and 44, so the final DEF of 1.2 differs (9c9452f0 against 4aaa2437, flow setup
+  +0.120 ns against +0.220 ns). The same stage from the same database gave 14,840 twice in the
+  working tree, once with an empty HOME, and once from the clean clone's scripts, so the cause
+  was not found. Release 1.4 rebuilt byte for byte in the same run.
 
 ## Releases 1.2, 1.1 and 1.0
 
