@@ -16,7 +16,7 @@ feeds it from its TopMetal2 grid and abuts up to four copies in one row, so that
 runs through the row with no routing between the copies. The function and the ports are those of
 the Selenga-CFE Specification and the Selenga-CFE Interface.
 
-Every figure below names the run that made it. The block is delivered as release 1.4, which repairs
+Every figure below names the run that made it. The block is delivered as release 1.4, commit 29bba4f, which repairs
 two faults of the RTL of releases 1.0 to 1.2 (section 12.2) and is laid out anew by the flow of
 release 1.2 with the same ports, pins, pin order, outline and macro placement (Selenga-CFE
 Specification, sections 12.2 and 15). Run 46, in the working tree, and run 47, a ``make signoff``

@@ -1159,11 +1159,11 @@ Release  Commit      Content
                      die of 1,646.88 x 2,056.32 um, margins of 64.32 um, side halos of
                      10 um, new bands, pin offsets and grid, with the netlist, ports,
                      pin order and clock plan of 1.2. Not released.
-1.4      pending     RTL repair: the record of complete lines is cleared at every
+1.4      29bba4f     RTL repair: the record of complete lines is cleared at every
                      activation (section 8.2), and HOLD_LOW and HOLD_HIGH read the
                      applied set in the transfer that follows the APPLY. Laid out
                      anew by the flow of 1.2 on the same outline, ports, pins and pin
-                     order. The release commit is given under Status in the README.
+                     order. Signed off.
 =======  ==========  ==================================================================
 
 Releases 1.0 to 1.2 keep both faults. With them, two activations with no result between them

@@ -11,7 +11,7 @@ abut in one row. `selenga_cfe_pair` is the small top of two abutted instances.
 
 ## Status
 
-Release 1.4 is the current release of the block. It repairs two faults of the RTL of releases 1.0 to 1.2
+Release 1.4 is commit 29bba4f, the current release of the block. It repairs two faults of the RTL of releases 1.0 to 1.2
 (design review, section 9) and is laid out anew by the flow of release 1.2 on the same outline,
 ports, pins and pin order:
 
