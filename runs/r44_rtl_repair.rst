@@ -142,7 +142,7 @@ locked list of open items has no row for that item. Commit f0ddea1 adds a row ``
 for each configuration on the frozen RTL and accepts it in the OPEN rule beside the locked rows.
 The running step set had loaded the earlier rule, so its 1.2 sign-off was stopped as it started
 and run again on the same build with the committed rule (``tests/signoff_steps.py --release 1.4
---only power1_signoff``): bench, coverage, gate-level runs and mutants stand open on the rows of the frozen RTL alone, and every other check that has ended passes; its DRC was still running when this was written.
+--only power1_signoff``): it ended SIGNOFF OPEN with 27 checks passed, open only in bench, coverage, mutants and gate-level runs on the four rows of the frozen RTL, and record 19 of 19, which the rule accepts (step exit 0 after 54 minutes).
 
 Release 1.2 did not rebuild byte for byte in this run. The databases after placement repair
 were equal, and the mirroring step of detailed placement turned 14,841 instances against 14,840

@@ -449,7 +449,7 @@ for name, (result, note, seconds) in sorted(results.items(), key=lambda item: [s
 failed = [name for name, (result, _, _) in results.items() if result not in ("pass", "open")]
 opened = [name for name, (result, _, _) in results.items() if result == "open"]
 lines.append(f"signoff_steps: {len(results) - len(failed) - len(opened)} of {len(results)} steps pass"
-             + (f", {len(opened)} open with only 'tool:' pending rows ({', '.join(opened)})" if opened else "")
+             + (f", {len(opened)} open on accepted pending rows ({', '.join(opened)})" if opened else "")
              + (f", {len(failed)} failed" if failed else ""))
 summary = "\n".join(lines) + "\n"
 with open(os.path.join(args.out, "summary.txt"), "w") as handle:

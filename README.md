@@ -44,7 +44,7 @@ It rebuilt the final DEF (de4b3064) and netlist (a5f8be91) of run 46 byte for by
 step of release 1.4 passed, the pair's sign-off accepted OPEN on its `tool:` rows (24 of 26 steps
 pass, in 169 minutes). Its step `power1_signoff`, the sign-off of release 1.2, was stopped as it
 started, because the rule that the run had loaded did not yet accept the coverage rows, and was
-run again on the same build with the committed rule: bench, coverage, gate-level runs and mutants stand open on the rows of the frozen RTL alone, and every other check that has ended passes; its DRC was still running when this was written. The figures below come from run
+run again on the same build with the committed rule: it ended SIGNOFF OPEN with 27 checks passed, open only in bench, coverage, mutants and gate-level runs on the four rows of the frozen RTL, and record 19 of 19, which the rule accepts (step exit 0 after 54 minutes). The figures below come from run
 46 (the working tree at commit 7cad053) unless a row names another run.
 
 ![Routed selenga_cfe, release 1.4, 1761.60 x 2199.96 um](runs/selenga_cfe_fix1.png)
