@@ -135,14 +135,16 @@ after 169 minutes:
     fix1_pair_signoff   open         1435  SIGNOFF OPEN selenga_cfe_pair-1.4 (not signed off): 27 passed; open: parasitics, slack, electrical
     signoff_steps: 24 of 26 steps pass, 1 open with only 'tool:' pending rows (fix1_pair_signoff), 1 failed
 
-The sign-off of release 1.2 in this set fails its coverage check on the frozen RTL: coverage
-needs every run to pass, and run ``test=apply`` fails there. CI's ``function-block`` had shown it
-on ``selenga_cfe`` (``error run: run test=apply of selenga_cfe_tb does not pass``), and the
-locked list of open items has no row for that item. Commit f0ddea1 adds a row ``coverage:run``
-for each configuration on the frozen RTL and accepts it in the OPEN rule beside the locked rows.
-The running step set had loaded the earlier rule, so its 1.2 sign-off was stopped as it started
-and run again on the same build with the committed rule (``tests/signoff_steps.py --release 1.4
---only power1_signoff``): it ended SIGNOFF OPEN with 27 checks passed, open only in bench, coverage, mutants and gate-level runs on the four rows of the frozen RTL, and record 19 of 19, which the rule accepts (step exit 0 after 54 minutes).
+The sign-off of release 1.2 in this set fails its coverage check on the frozen RTL: coverage needs
+every run to pass, and run ``test=apply`` fails there. CI's ``function-block`` had shown it on
+``selenga_cfe`` (``error run: run test=apply of selenga_cfe_tb does not pass``), and the locked
+list of open items has no row for that item. Commit f0ddea1 adds a row ``coverage:run`` for each
+configuration on the frozen RTL and accepts it in the OPEN rule beside the locked rows. The running
+step set had loaded the earlier rule, so its 1.2 sign-off was stopped as it started and run again
+on the same build with the committed rule (``tests/signoff_steps.py --release 1.4 --only
+power1_signoff``): it ended SIGNOFF OPEN with 27 checks passed, open only in bench, coverage,
+mutants and gate-level runs on the four rows of the frozen RTL, and record 19 of 19, which the rule
+accepts (step exit 0 after 54 minutes).
 
 Release 1.2 did not rebuild byte for byte in this run. The databases after placement repair
 were equal, and the mirroring step of detailed placement turned 14,841 instances against 14,840

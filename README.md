@@ -33,19 +33,21 @@ setting of its own: the routed hold repair takes the `bm_in` inputs to 0.10 ns b
 `bm_in` input of the pair's west copy in flat timing. The reference model counts activations for
 the same rule.
 
-The block of release 1.4 is **signed off**: its whole sign-off run ends SIGNOFF PASS in the
-working tree with `--record` (run 46) and from a clean checkout (run 47, record 19 of 19 within
-2%), and its `--release` run beside the locked limits ends SIGNOFF PASS with 31 checks passed
-(run 48, on the build of run 46). Its pair's sign-off ends OPEN on its three `tool:` rows only
-(runs 46 and 47). Run 47 is `make signoff` from a clean clone of commit 7cad053, moved forward to
-commit f0ddea1 during the run (the commits between them add the recorded rows of run 46, the
-coverage rows of the releases on the frozen RTL with the rule that accepts them, and documents).
-It rebuilt the final DEF (de4b3064) and netlist (a5f8be91) of run 46 byte for byte, and every
-step of release 1.4 passed, the pair's sign-off accepted OPEN on its `tool:` rows (24 of 26 steps
-pass, in 169 minutes). Its step `power1_signoff`, the sign-off of release 1.2, was stopped as it
-started, because the rule that the run had loaded did not yet accept the coverage rows, and was
-run again on the same build with the committed rule: it ended SIGNOFF OPEN with 27 checks passed, open only in bench, coverage, mutants and gate-level runs on the four rows of the frozen RTL, and record 19 of 19, which the rule accepts (step exit 0 after 54 minutes). The figures below come from run
-46 (the working tree at commit 7cad053) unless a row names another run.
+The block of release 1.4 is **signed off**: its whole sign-off run ends SIGNOFF PASS in the working
+tree with `--record` (run 46) and from a clean checkout (run 47, record 19 of 19 within 2%), and
+its `--release` run beside the locked limits ends SIGNOFF PASS with 31 checks passed (run 48, on
+the build of run 46). Its pair's sign-off ends OPEN on its three `tool:` rows only (runs 46 and
+47). Run 47 is `make signoff` from a clean clone of commit 7cad053, moved forward to commit f0ddea1
+during the run (the commits between them add the recorded rows of run 46, the coverage rows of the
+releases on the frozen RTL with the rule that accepts them, and documents). It rebuilt the final
+DEF (de4b3064) and netlist (a5f8be91) of run 46 byte for byte, and every step of release 1.4
+passed, the pair's sign-off accepted OPEN on its `tool:` rows (24 of 26 steps pass, in 169
+minutes). Its step `power1_signoff`, the sign-off of release 1.2, was stopped as it started,
+because the rule that the run had loaded did not yet accept the coverage rows, and was run again on
+the same build with the committed rule: it ended SIGNOFF OPEN with 27 checks passed, open only in
+bench, coverage, mutants and gate-level runs on the four rows of the frozen RTL, and record 19 of
+19, which the rule accepts (step exit 0 after 54 minutes). The figures below come from run 46 (the
+working tree at commit 7cad053) unless a row names another run.
 
 ![Routed selenga_cfe, release 1.4, 1761.60 x 2199.96 um](runs/selenga_cfe_fix1.png)
 
